@@ -1,0 +1,452 @@
+Trnava-TL1 interface
+====================
+
+Trnava-TL1 is the texture L1 cache of one shader multiprocessor. It accepts one quad of four
+bilinear footprints per cycle, fetches missing 128-byte lines from the memory side, and returns
+sixteen texels per quad, in the order the quads were accepted. This document gives everything
+that can be seen at the ports of ``tl1_top`` and in its APB registers. A testbench must be
+writable from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1,000 ps. Every port below except APB is sampled on its rising edge.
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous to everything. Synchronized inside.
+   * - ``pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - APB reset, active low, asynchronous. Synchronized inside.
+
+Reset rules:
+
+- ``rst_n`` must be held low for at least 40 ns, which is 40 ``clk`` cycles and four ``pclk``
+  periods. Four ``pclk`` periods are needed so that the APB domain always sees a core reset,
+  also when ``clk`` is fast and ``pclk`` is slow. ``clk`` must run during the reset.
+- ``presetn`` must be held low for at least 3 ``pclk`` cycles. ``pclk`` must run during the
+  reset.
+- Either reset can be asserted at any time, alone or together with the other, including in
+  the middle of traffic and in the middle of an APB transfer.
+- While the core is in reset, and until the tag initialization that follows it ends,
+  ``quad_in_ready``, ``fill_ready``, ``line_req_valid`` and ``texel_out_valid`` are low.
+  Quads, fills and texels in flight when ``rst_n`` falls are discarded.
+- A core reset cancels every line request that was issued before it. The memory side must not
+  return a fill for such a request. Fills offered after the reset for cancelled requests are
+  dropped as stale (see below), but the memory side is required not to send them, because the
+  same slot can already be pending again for a different line.
+- Tag initialization clears 64 sets in every tag bank and takes 64 cycles. ``quad_in_ready``
+  rises no later than 80 ``clk`` cycles after ``rst_n`` rises. The first quad may be offered in
+  the first cycle in which ``quad_in_ready`` is high.
+- A core reset alone clears the event counters, ``STATUS.STALE_FILL`` and the state of every
+  pending APB counter read, and leaves the APB registers (``CTRL``) as they are. An APB read of
+  a counter that is waiting for the core when ``rst_n`` falls ends with ``apb_pslverr`` high.
+  APB counter reads issued while the core is in reset end with ``apb_pslverr`` high.
+- An APB reset alone returns ``CTRL`` to its reset value and leaves quads, fills and counters
+  in the core running. With ``CTRL.GATE_EN`` back at 0 the clocks simply stay on.
+- While ``presetn`` is low, ``apb_pready`` is low. The first APB transfer may start in the
+  third ``pclk`` cycle after ``presetn`` rises.
+
+Quad in
+-------
+
+A quad is accepted at a rising edge of ``clk`` where ``quad_in_valid`` and ``quad_in_ready``
+are both high. While ``quad_in_valid`` is high and ``quad_in_ready`` is low the sender keeps
+every ``quad_in_*`` signal stable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``quad_in_valid``
+     - 1
+     - quad offered
+   * - ``quad_in_ready``
+     - 1
+     - the cache can accept a quad in this cycle
+   * - ``quad_in_u``
+     - 64
+     - pixel p (0 to 3) top-left texel column, bits ``16p+15:16p``, unsigned
+   * - ``quad_in_v``
+     - 64
+     - pixel p top-left texel row, bits ``16p+15:16p``, unsigned
+   * - ``quad_in_base``
+     - 31
+     - texture base, byte address bits 39 to 9 (texture aligned to 512 bytes)
+   * - ``quad_in_pitch``
+     - 13
+     - groups of 2x2 lines in one row of the texture
+   * - ``quad_in_format``
+     - 1
+     - 1: 64-bit texels, 0: 32-bit texels
+   * - ``quad_in_tag``
+     - 12
+     - returned unchanged with the quad's texels
+
+``quad_in_ready`` is low during reset and tag initialization, when the four-entry quad-in
+queue is full, and from the cycle in which the core receives an invalidate command until the
+clear that follows it ends.
+
+Taps
+~~~~
+
+Pixel p with top-left texel (u, v) gives four taps, numbered ``i = 4p + t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - x
+     - y
+   * - 0
+     - u
+     - v
+   * - 1
+     - u + 1
+     - v
+   * - 2
+     - u
+     - v + 1
+   * - 3
+     - u + 1
+     - v + 1
+
+Sums are modulo 2^16, since wrap and clamp are applied upstream.
+
+Texture layout
+~~~~~~~~~~~~~~
+
+The texture is stored in 4x4 tiles, each tile row by row. A line is 128 bytes.
+
+- 64-bit texels (``format`` = 1): a line is one tile. Line column ``lx = x >> 2``,
+  texel byte offset in the line ``8 * (4 * y[1:0] + x[1:0])``.
+- 32-bit texels (``format`` = 0): a line is two tiles side by side, 64 bytes each.
+  Line column ``lx = x >> 3``, byte offset ``64 * x[2] + 4 * (4 * y[1:0] + x[1:0])``.
+- Line row ``ly = y >> 2`` in both formats.
+- Lines are stored in groups of 2x2 in Morton order, and groups row by row with ``pitch`` groups
+  in a row. With ``gx = lx >> 1`` and ``gy = ly >> 1``, the line address (byte address bits 39
+  to 7, 33 bits) is::
+
+      line = ({base, 2'b00} + ((gy * pitch + gx) << 2) + {ly[0], lx[0]}) mod 2^33
+
+- The texel is little-endian at byte address ``line * 128 + offset``.
+
+Texels out
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``texel_out_valid``
+     - 1
+     - a quad's texels are offered
+   * - ``texel_out_ready``
+     - 1
+     - the filter takes them in this cycle
+   * - ``texel_out_data``
+     - 1024
+     - tap i in bits ``64i+63:64i``
+   * - ``texel_out_tag``
+     - 12
+     - the quad's ``quad_in_tag``
+
+Quads leave in the order in which they were accepted, one transfer per quad. While
+``texel_out_valid`` is high and ``texel_out_ready`` is low, ``texel_out_data`` and
+``texel_out_tag`` hold. A 64-bit texel fills its 64 bits. A 32-bit texel stands in bits 31:0
+of its slot, and bits 63:32 are zero.
+
+Every texel equals the memory image at its address as it was returned by the fill that
+brought its line into the cache. The cache is not coherent with the memory side: software
+issues an invalidate after it rewrites a texture.
+
+Latency and throughput:
+
+- A quad accepted at clock edge n into an empty pipeline, whose lines are all present, gives
+  ``texel_out_valid`` high at edge n + 10, which is the first edge where the filter can take it.
+- With every line present, no tag-bank or data-bank conflict and ``texel_out_ready`` high, the
+  cache accepts and returns one quad every cycle.
+- A tag-bank conflict (two or more distinct lines of one quad in one tag bank) costs one cycle
+  for each extra line in the busiest tag bank. A data-bank conflict (two or more distinct words
+  of one quad in one data bank) costs one cycle for each extra word in the busiest bank.
+- A quad whose lines include more lines of one set than the set's two ways is looked up in
+  two passes.
+
+Line request
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``line_req_valid``
+     - 1
+     - a line is requested
+   * - ``line_req_ready``
+     - 1
+     - the memory side takes it in this cycle
+   * - ``line_req_addr``
+     - 33
+     - line address (byte address bits 39 to 7)
+   * - ``line_req_slot``
+     - 9
+     - the slot that the fill must name
+
+While ``line_req_valid`` is high and ``line_req_ready`` is low, the address and slot hold. A
+request is issued once for each line that is allocated after a miss. At most 16 requests are
+outstanding, four in each tag bank, and the slots of outstanding requests are all different.
+Lookups of a line whose request is outstanding wait for its fill and issue no new request.
+
+Fill
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``fill_valid``
+     - 1
+     - a line is returned
+   * - ``fill_ready``
+     - 1
+     - the cache takes it in this cycle
+   * - ``fill_slot``
+     - 9
+     - ``line_req_slot`` of the request answered
+   * - ``fill_data``
+     - 1024
+     - the line, byte j in bits ``8j+7:8j``
+
+Fills may come back in any order, and may be offered in the cycle after their request was
+taken. ``fill_ready`` is low during reset and tag initialization, and while an earlier fill is
+still being written, which is at least four cycles for each fill.
+
+A fill whose slot has no outstanding request (a stale fill) is taken and dropped. It is
+counted in ``STALE_FILLS`` and sets ``STATUS.STALE_FILL``. No texel changes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - taps of one quad on one word
+     - one SRAM read serves them, every tap gets the word
+   * - taps of different quads on one word
+     - each tap gets the word, in quad order at the output
+   * - lines of one quad in one set, more than two
+     - the quad is looked up in two passes, every tap gets its line's texel
+   * - a lookup of a line whose fill arrives in the same cycle
+     - the lookup either hits the pending line and waits for the fill, or hits the filled line;
+       the texel is the fill's in both cases
+   * - a lookup of a line that is pending
+     - the taps wait for that line's fill, no new request
+   * - a miss while both ways of its set are pending
+     - the lookup waits for one of the two fills
+   * - a miss while the tag bank has four outstanding misses
+     - the lookup waits for a fill of that tag bank
+   * - a fill for a slot that is not pending
+     - dropped and counted
+   * - a victim line that earlier quads still read
+     - those quads get the old line's texels, the quads after the miss get the new line's
+   * - a core reset with requests outstanding
+     - the requests are cancelled, their fills must not be sent
+   * - invalidate with quads in flight
+     - quads accepted before the command finish with the old contents
+
+Replacement: each set keeps one LRU bit. The victim is the least recently used way among
+those whose line is not pending and not still being written. A lookup updates the LRU bit of
+its set.
+
+APB
+---
+
+APB3 slave in the ``pclk`` domain. Addresses are byte addresses, registers are 32 bits and
+word aligned. ``apb_paddr[1:0]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+   * - ``apb_paddr``
+     - 12
+     - in
+   * - ``apb_pwdata``
+     - 32
+     - in
+   * - ``apb_prdata``
+     - 32
+     - out
+   * - ``apb_pready``
+     - 1
+     - out
+   * - ``apb_pslverr``
+     - 1
+     - out
+
+``CTRL``, ``STATUS`` and ``ID`` answer with no wait state. Counter reads cross to the core
+domain and back and take up to 12 ``pclk`` cycles. An address that is not in the table ends
+with ``apb_pslverr`` high and reads zero. Writes to read-only registers are ignored without an
+error. ``apb_prdata`` is zero outside a read's last cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``GATE_EN``: stop each partition's clock while it is idle. Bit 1 ``INVALIDATE``:
+       writing 1 starts invalidate-all, reads 0.
+   * - 0x004
+     - ``STATUS``
+     - RO, bit 2 W1C
+     - 0
+     - bit 0 ``INIT_BUSY``: tag initialization running. Bit 1 ``INV_BUSY``: invalidate requested
+       and not finished. Bit 2 ``STALE_FILL``: a stale fill was dropped (write 1 to clear).
+       Bit 3 ``IDLE``: no quad, fill or line request in flight. Bit 4 ``CORE_RESET``: the core
+       is in reset.
+   * - 0x008
+     - ``ID``
+     - RO
+     - 0x544C_3101
+     - identification
+   * - 0x010
+     - ``QUADS``
+     - RO
+     - 0
+     - quads accepted
+   * - 0x014
+     - ``LINE_HITS``
+     - RO
+     - 0
+     - line lookups that found their line present and filled
+   * - 0x018
+     - ``LINE_MISSES``
+     - RO
+     - 0
+     - line lookups that allocated a slot and issued a line request
+   * - 0x01C
+     - ``PENDING_HITS``
+     - RO
+     - 0
+     - line lookups that found their line pending
+   * - 0x020
+     - ``FILLS``
+     - RO
+     - 0
+     - fills written into the cache
+   * - 0x024
+     - ``STALE_FILLS``
+     - RO
+     - 0
+     - fills dropped as stale
+   * - 0x028
+     - ``TAG_CONFLICT_CYCLES``
+     - RO
+     - 0
+     - cycles in which a lookup waited for another line of its quad in the same tag bank
+   * - 0x02C
+     - ``BANK_CONFLICT_CYCLES``
+     - RO
+     - 0
+     - extra dispatch cycles caused by data-bank conflicts
+   * - 0x030
+     - ``OUTPUT_STALL_CYCLES``
+     - RO
+     - 0
+     - cycles with ``texel_out_valid`` high and ``texel_out_ready`` low
+
+Counters are 32 bits and wrap. The status bits other than ``STALE_FILL`` are synchronized
+copies of core state and can lag it by up to four ``pclk`` cycles.
+
+Invalidate
+~~~~~~~~~~
+
+Writing ``CTRL.INVALIDATE`` sets ``STATUS.INV_BUSY``. From the cycle in which the core receives
+the command, ``quad_in_ready`` stays low. Quads already accepted finish normally with the old
+contents. The core then waits until no quad is in flight and no line request is outstanding
+(fills are still taken), clears every tag bank in 64 cycles, and raises ``quad_in_ready``
+again. ``STATUS.INV_BUSY`` falls after that. A command written while one is running is merged
+into it. A core reset ends the invalidate.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``scan_en``
+     - 1
+     - shift enable, 0 in functional mode
+   * - ``scan_in``
+     - 14
+     - chain inputs
+   * - ``scan_out``
+     - 14
+     - chain outputs, undefined in functional mode
+
+Chains by domain and level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+   * - 0 to 1
+     - ``u_quadrant0``
+     - ``clk``
+   * - 2 to 3
+     - ``u_quadrant1``
+     - ``clk``
+   * - 4 to 5
+     - ``u_quadrant2``
+     - ``clk``
+   * - 6 to 7
+     - ``u_quadrant3``
+     - ``clk``
+   * - 8 to 9
+     - ``u_addr_tag``
+     - ``clk``
+   * - 10 to 12
+     - ``tl1_top``
+     - ``clk``
+   * - 13
+     - ``tl1_top``
+     - ``pclk``
+
+In shift mode both clocks run at 100 MHz, ``scan_en`` is high and every clock gate is open.
