@@ -23,6 +23,8 @@ Conventions
 - Quad sequence numbers are 5 bits. ``tl1_addr_tag`` numbers quads from 0 after reset in the
   order it accepts them. The quadrants' collection position starts at quad 0, lane 0 after
   reset. At most 16 quads are between dispatch and collection.
+- The tag bank of a line is line address bits 1:0, its set is bits 7:2 XOR bits 13:8, and
+  its tag is bits 32:8.
 - A slot is ``{tag bank[1:0], set[5:0], way}``. In every data bank, slot bit 8 selects the
   SRAM and bits 7 to 0 are its address.
 - ``QUEUE_DEPTH`` (default 8, 4 to 12) is a parameter of ``tl1_top``, ``tl1_addr_tag`` and
@@ -346,6 +348,9 @@ The top connects the partitions as above and adds these rules:
   in the cycle after the position moved, ``clear_now`` otherwise) is high.
 - ``collected`` is a register loaded together with the ``advance`` of a quad's last lane.
 - Fill sequence: the port register holds the fill, ``fill_valid`` goes to the address/tag
-  partition for one cycle once every quadrant shows ``fill_idle``, ``fill_accept`` drives the
-  quadrants' ``fill_valid`` directly, and ``fill_drained`` is pulsed in the first cycle from
-  the second after the accept in which every quadrant shows ``fill_idle``.
+  partition for one cycle once every quadrant shows ``fill_idle`` and the previous accepted
+  fill has had its ``fill_drained``, ``fill_accept`` drives the quadrants' ``fill_valid``
+  directly, and ``fill_drained`` is pulsed in the first cycle from the second after the
+  accept in which every quadrant shows ``fill_idle``. Because ``fill_idle`` is an out
+  register, it still shows empty buffers in the cycle after an accept, so it must never
+  release the next fill on its own.
