@@ -15,9 +15,11 @@ Conventions
   registers it once more before use.
 - "out reg" means that the port is driven straight from a flip-flop. Every partition input is
   taken into a flip-flop before any logic, except the two marked "logic" below: the quad
-  inputs of ``tl1_addr_tag`` (stage 1 logic, 350 ps outside) and ``advance`` and
-  ``advance_last`` of ``tl1_quadrant`` (output register enable, 350 ps outside). Other ports
-  have 650 ps outside the partition.
+  inputs of ``tl1_addr_tag`` (stage 1 logic, 350 ps outside), ``advance`` and
+  ``advance_last`` of ``tl1_quadrant`` (output register enable and clear flags, 350 ps
+  outside), and ``req_valid``, ``req_slot`` and ``req_seq`` of ``tl1_quadrant`` (the compare
+  with the held fill word and the clear flags count a request in the cycle it arrives, 350
+  ps outside). Other ports have 650 ps outside the partition.
 - Bus fields for data bank b (0 to 15) sit at the bank's index, for example ``req_slot`` bits
   ``9b+8:9b``. Data bank b lives in quadrant ``b >> 2`` as its local bank ``b & 3``.
 - Quad sequence numbers are 5 bits. ``tl1_addr_tag`` numbers quads from 0 after reset in the
@@ -28,7 +30,9 @@ Conventions
 - A slot is ``{tag bank[1:0], set[5:0], way}``. In every data bank, slot bit 8 selects the
   SRAM and bits 7 to 0 are its address.
 - ``QUEUE_DEPTH`` (default 8, 4 to 12) is a parameter of ``tl1_top``, ``tl1_addr_tag`` and
-  ``tl1_quadrant``, passed down without override of the default.
+  ``tl1_quadrant`` with the same default in each. The top instantiates the partitions with no
+  parameter override, because each partition is hardened at its default and its netlist and
+  abstract carry no parameter.
 
 Hit pipeline
 ------------
@@ -265,7 +269,7 @@ tl1_quadrant
    * - ``req_valid``, ``req_slot``, ``req_mask``, ``req_lane``, ``req_seq``, ``req_wait``
      - 4, 36, 64, 8, 20, 4
      - in
-     -
+     - logic for valid, slot and seq
      - the four local banks' slices of the address/tag partition's ``req_*``
    * - ``fill_valid``
      - 1
@@ -305,8 +309,8 @@ tl1_quadrant
      - out
      - out reg
      - in cycle c: no bank holds a valid unserved entry of the position's quad, as the
-       position stood in cycle c-1, counting the grants of cycle c-1 and the requests written
-       at edge c-1
+       position stands in cycle c (after edge c-1), counting the grants of cycle c-1 and the
+       requests written at edge c-1
    * - ``clear_next``
      - 1
      - out
@@ -343,9 +347,11 @@ tl1_top
 
 The top connects the partitions as above and adds these rules:
 
-- ``advance`` for quad Q is raised only after the edge that follows both of: ``done_valid``
-  for Q was seen at least two edges earlier, and every quadrant's clear for Q (``clear_next``
-  in the cycle after the position moved, ``clear_now`` otherwise) is high.
+- ``advance`` for quad Q is loaded at an edge only if, in the cycle that the edge ends,
+  ``done_valid`` for Q was seen at least two edges earlier and every quadrant's clear for Q is
+  high. The clear for Q is ``clear_next`` in a cycle in which ``advance`` and
+  ``advance_last`` are high, since the position moves to Q at the end of that cycle, and
+  ``clear_now`` otherwise. This lets single-lane quads be collected in consecutive cycles.
 - ``collected`` is a register loaded together with the ``advance`` of a quad's last lane.
 - Fill sequence: the port register holds the fill, ``fill_valid`` goes to the address/tag
   partition for one cycle once every quadrant shows ``fill_idle`` and the previous accepted
