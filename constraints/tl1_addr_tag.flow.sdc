@@ -1,0 +1,9 @@
+# CLOCK
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan_en has no case analysis here, so that layout times the chain paths and repairs their hold together
+# with the functional ones.
+
+source [file join [file dirname [info script]] tl1_addr_tag.interface.sdc]

@@ -1,0 +1,10 @@
+# CLOCKS
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# scan_en has no case analysis here, so that layout times the chain paths and repairs their hold together
+# with the functional ones.
+
+source [file join [file dirname [info script]] tl1_top.interface.sdc]

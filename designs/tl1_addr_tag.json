@@ -1,0 +1,66 @@
+{
+  "top": "tl1_addr_tag",
+  "files": [
+    "rtl/addr_tag/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "tl1_tb",
+    "files": [
+      "rtl/common/*.sv",
+      "rtl/quadrant/*.sv",
+      "rtl/top/*.sv",
+      "tb/tl1_tb_pkg.sv",
+      "tb/tl1_tb_memory.sv",
+      "tb/tl1_tb_scoreboard.sv",
+      "tb/tl1_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/layout_quads.hex"
+    ],
+    "instance": "dut.u_addr_tag",
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=layout",
+      "+test=misses",
+      "+test=stalls",
+      "+test=resets",
+      "+test=reset_apb",
+      "+test=gating",
+      "+test=invalidate",
+      "+test=apb",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tl1_ref.py",
+  "macros": [
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tl1_addr_tag/config.mk",
+    "sdc": [
+      "constraints/tl1_addr_tag.flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,62 @@
+include = "signoff/tl1_addr_tag.limits.toml"
+design = "designs/tl1_addr_tag.json"
+
+[files]
+synth = "build/tl1_addr_tag/synth/tl1_addr_tag.v"
+def = "build/tl1_addr_tag/final/tl1_addr_tag.def"
+gds = "build/tl1_addr_tag/final/tl1_addr_tag.gds"
+
+# Outside delays of the partition contract: 350 ps on the inputs that feed logic, 650 ps on every other port.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "collected"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "line_ready"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "invalidate"
+input_ns = [0.0, 0.650]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tl1_addr_tag.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl1_addr_tag.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/sram/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and both chains are put in during layout, and the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -1,0 +1,54 @@
+include = "signoff/tl1_quadrant.limits.toml"
+design = "designs/tl1_quadrant.json"
+
+[files]
+synth = "build/tl1_quadrant/synth/tl1_quadrant.v"
+def = "build/tl1_quadrant/final/tl1_quadrant.def"
+gds = "build/tl1_quadrant/final/tl1_quadrant.gds"
+
+# Outside delays of the partition contract: 350 ps on the inputs that feed logic, 650 ps on every other port.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.650]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tl1_quadrant.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl1_quadrant.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and both chains are put in during layout, and the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -1,0 +1,118 @@
+include = "signoff/tl1_top.limits.toml"
+design = "designs/tl1_top.json"
+
+[files]
+synth = "build/tl1_top/synth/tl1_top.v"
+def = "build/tl1_top/final/tl1_top.def"
+gds = "build/tl1_top/final/tl1_top.gds"
+
+# Budgets for the ports that the specification leaves open: the chains in both modes, the clock and reset pins, and
+# every functional port in shift mode, where it keeps its functional budget.
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["quad_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["texel_out_*", "fill_*", "line_req_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tl1_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl1_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["model/sram/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "tl1_quadrant"
+lef = "build/tl1_quadrant/views/tl1_quadrant.lef"
+gds = "build/tl1_quadrant/views/tl1_quadrant.gds"
+lib = { slow = "build/tl1_quadrant/views/tl1_quadrant_slow.lib", typical = "build/tl1_quadrant/views/tl1_quadrant_typical.lib", fast = "build/tl1_quadrant/views/tl1_quadrant_fast.lib" }
+
+[[macro]]
+name = "tl1_addr_tag"
+lef = "build/tl1_addr_tag/views/tl1_addr_tag.lef"
+gds = "build/tl1_addr_tag/views/tl1_addr_tag.gds"
+lib = { slow = "build/tl1_addr_tag/views/tl1_addr_tag_slow.lib", typical = "build/tl1_addr_tag/views/tl1_addr_tag_typical.lib", fast = "build/tl1_addr_tag/views/tl1_addr_tag_fast.lib" }
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.gate_en*", "u_apb.command_request*", "u_apb.read_request*"]
+reason = "CTRL.GATE_EN and the two request levels of the APB handshakes, each held until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.command_invalidate*", "u_apb.command_clear_stale*", "u_apb.read_select*"]
+reason = "set before their request rises and held until its acknowledge returns; the core reads them on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_control.ack_q*", "u_counters.ack_q*", "u_core_control.init_status_q*", "u_core_control.inv_status_q*",
+        "u_core_control.stale_q*", "u_core_control.idle_q*"]
+reason = "the acknowledges of both handshakes and the STATUS bits, which may lag the core by four pclk cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.data_q*"]
+reason = "the counter word is loaded before the read acknowledge rises and holds until the request falls"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, each synchronized in every domain that it resets or reports to"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers are links of their domain's chain, and the tester holds both resets inactive"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and all fourteen chains are put in during layout, and the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
