@@ -1,0 +1,33 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+include $(FLOW_DIR)/geometry.mk
+
+export DESIGN_NAME = tl1_quadrant
+export DESIGN_NICKNAME = tl1_quadrant
+LEVEL_DIR = $(FLOW_DIR)/tl1_quadrant
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# FLOORPLAN
+# 4,260 sites by 272 rows. The SRAM row's lower edge sits on row 116, where the macros'
+# M4 pins also fall on M4 tracks, and its upper edge 0.12 um under the core's.
+export DIE_AREA = 0 0 $(QUADRANT_WIDTH) $(QUADRANT_HEIGHT)
+export CORE_AREA = 1.08 1.08 231.12 74.52
+export SRAM_ROW_Y = 32.4
+export SRAM_PAIR_GAP = 16.416
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+
+# POWER
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+# Utilization is 53% with the SRAMs counted, but they fill a third of the core, so the
+# standard cells stand at about 30% of what is left. The placer's target density
+# leaves room near the banks' SRAM pins for the hold buffers.
+export PLACE_DENSITY = 0.50

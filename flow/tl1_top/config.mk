@@ -1,0 +1,37 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+include $(FLOW_DIR)/geometry.mk
+
+export DESIGN_NAME = tl1_top
+export DESIGN_NICKNAME = tl1_top
+LEVEL_DIR = $(FLOW_DIR)/tl1_top
+
+# PARTITIONS
+# Abstracts of the placed partitions. Figures at the top are estimates until the partitions
+# are routed.
+export ADDITIONAL_LEFS = $(QUADRANT_ABSTRACT)/tl1_quadrant.lef $(ADDR_TAG_ABSTRACT)/tl1_addr_tag.lef
+export ADDITIONAL_LIBS =
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+  $(QUADRANT_ABSTRACT)/tl1_quadrant_slow.lib $(ADDR_TAG_ABSTRACT)/tl1_addr_tag_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+  $(QUADRANT_ABSTRACT)/tl1_quadrant_fast.lib $(ADDR_TAG_ABSTRACT)/tl1_addr_tag_fast.lib
+
+# FLOORPLAN
+# 5,890 sites by 1,237 rows, which end under the halo above quadrant 3. The address/tag column stands on the west, the quadrants are
+# stacked east of it with plain channels, and the east strip holds the final gather.
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 1.08 1.08 319.14 335.07
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export SCAN_CHAINS = 10:clk 11:clk 12:clk 13:pclk
+
+# POWER
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# ROUTING
+# Signals reach M7, which crosses the quadrants. M8 and M9 carry the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
