@@ -1,0 +1,185 @@
+// Core control: tag initialization, invalidate, idle detection and the root clock enable.
+module tl1_core_control (
+  input  logic clk,
+  input  logic rst,
+  input  logic reset_hold,            // any stage of the core reset
+
+  // COMMANDS FROM THE APB DOMAIN
+  input  logic gate_en_async,
+  input  logic command_request_async,
+  input  logic command_invalidate,    // qualified by command_request_async
+  input  logic command_clear_stale,   // qualified by command_request_async
+  output logic command_ack,
+
+  // ADDRESS/TAG PARTITION
+  input  logic init_busy,
+  input  logic tag_busy,
+  input  logic miss_outstanding,
+  input  logic line_valid,
+  input  logic fill_drop,
+  output logic invalidate,
+  output logic tag_ticked,            // the partition's clock ran at the last edge
+
+  // PIPELINE
+  input  logic quad_waiting,          // the quad-in head holds a quad
+  input  logic inflight_none,
+  input  logic collector_busy,
+  input  logic fill_busy,
+  input  logic fill_lookup_busy,
+  input  logic [3:0] fill_idle,
+  input  logic output_busy,
+  input  logic line_port_valid,
+
+  // CONTROL
+  output logic quad_block_next,
+  output logic fill_block_next,
+  output logic fill_lookup_hold,
+  output logic branch_enable,
+
+  // STATUS
+  output logic status_init_busy,
+  output logic status_inv_busy,
+  output logic status_stale_fill,
+  output logic status_idle
+);
+
+  // COMMAND HANDSHAKE
+  // The request is acted on at its rising edge. After a core reset the last value is taken
+  // as seen, so a request left high by the APB domain starts nothing.
+  logic gate_en;
+  logic request_seen;
+  logic request_prev_q;
+  logic request_rise;
+  logic ack_q;
+
+  tl1_sync_bit u_gate_en_sync (
+    .clk (clk),
+    .d   (gate_en_async),
+    .q   (gate_en)
+  );
+
+  tl1_sync_bit u_request_sync (
+    .clk (clk),
+    .d   (command_request_async),
+    .q   (request_seen)
+  );
+
+  assign request_rise = request_seen & ~request_prev_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_prev_q <= 1'b1;
+      ack_q <= 1'b0;
+    end else begin
+      request_prev_q <= request_seen;
+      ack_q <= request_seen & (ack_q | request_rise);
+    end
+  end
+
+  assign command_ack = ack_q;
+
+  // INITIALIZATION
+  // Initialization ends when the partition's init_busy has been seen high and then low.
+  logic init_wait_q;
+  logic init_seen_q;
+  logic init_wait_next;
+
+  assign init_wait_next = init_wait_q & ~(init_seen_q & ~init_busy);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_wait_q <= 1'b1;
+      init_seen_q <= 1'b0;
+    end else begin
+      init_wait_q <= init_wait_next;
+      init_seen_q <= init_seen_q | init_busy;
+    end
+  end
+
+  // INVALIDATE
+  // Quads stop at the command. The clear is sent once the pipeline holds no quad, no miss
+  // and no fill lookup or drain, and it ends when init_busy has risen and fallen again.
+  logic inv_active_q;
+  logic inv_sent_q;
+  logic inv_clear_seen_q;
+  logic invalidate_q;
+  logic inv_quiet;
+  logic inv_send;
+  logic inv_done;
+  logic inv_active_next;
+
+  assign inv_quiet = ~quad_waiting & inflight_none & ~tag_busy & ~miss_outstanding & ~fill_lookup_busy & ~init_wait_q & ~init_busy;
+  assign inv_send = inv_active_q & ~inv_sent_q & inv_quiet;
+  assign inv_done = inv_sent_q & inv_clear_seen_q & ~init_busy;
+  assign inv_active_next = (inv_active_q & ~inv_done) | (request_rise & command_invalidate);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inv_active_q <= 1'b0;
+      inv_sent_q <= 1'b0;
+      inv_clear_seen_q <= 1'b0;
+      invalidate_q <= 1'b0;
+    end else begin
+      inv_active_q <= inv_active_next;
+      invalidate_q <= inv_send;
+      if (inv_done) begin
+        inv_sent_q <= 1'b0;
+        inv_clear_seen_q <= 1'b0;
+      end else begin
+        inv_sent_q <= inv_sent_q | inv_send;
+        inv_clear_seen_q <= inv_clear_seen_q | (inv_sent_q & init_busy);
+      end
+    end
+  end
+
+  assign invalidate = invalidate_q;
+  assign quad_block_next = reset_hold | init_wait_next | inv_active_next;
+  assign fill_block_next = reset_hold | init_wait_next;
+  assign fill_lookup_hold = inv_sent_q | (inv_active_q & inv_quiet) | init_wait_q | init_busy;
+
+  // CLOCK ENABLE
+  // Every branch runs through reset, initialization and invalidate, and while anything is
+  // in the pipeline. Inputs are registers, so a quad or fill that reaches its port
+  // register opens the gates for the edge that takes it onwards.
+  logic pipeline_busy;
+  logic enable;
+  logic tag_ticked_q;
+
+  assign pipeline_busy = quad_waiting | ~inflight_none | tag_busy | miss_outstanding | line_valid | collector_busy | fill_busy | ~&fill_idle | invalidate_q;
+  assign enable = reset_hold | init_wait_q | init_busy | inv_active_q | ~gate_en | pipeline_busy;
+
+  always_ff @(posedge clk)
+    tag_ticked_q <= enable;
+
+  assign branch_enable = enable;
+  assign tag_ticked = tag_ticked_q;
+
+  // STATUS
+  logic init_status_q;
+  logic inv_status_q;
+  logic stale_q;
+  logic idle_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_status_q <= 1'b1;
+      inv_status_q <= 1'b0;
+      stale_q <= 1'b0;
+      idle_q <= 1'b0;
+    end else begin
+      init_status_q <= init_wait_q | init_busy;
+      inv_status_q <= inv_active_q;
+      if (fill_drop)
+        stale_q <= 1'b1;
+      else if (request_rise && command_clear_stale)
+        stale_q <= 1'b0;
+      idle_q <= ~pipeline_busy & ~output_busy & ~line_port_valid;
+    end
+  end
+
+  assign status_init_busy = init_status_q;
+  assign status_inv_busy = inv_status_q;
+  assign status_stale_fill = stale_q;
+  assign status_idle = idle_q;
+
+endmodule
