@@ -38,9 +38,11 @@ Reset rules:
   reset.
 - Either reset can be asserted at any time, alone or together with the other, including in
   the middle of traffic and in the middle of an APB transfer.
-- While the core is in reset, and until the tag initialization that follows it ends,
-  ``quad_in_ready``, ``fill_ready``, ``line_req_valid`` and ``texel_out_valid`` are low.
-  Quads, fills and texels in flight when ``rst_n`` falls are discarded.
+- From the second rising edge of ``clk`` after ``rst_n`` falls, while the core is in reset, and
+  until the tag initialization that follows it ends, ``quad_in_ready``, ``fill_ready``,
+  ``line_req_valid`` and ``texel_out_valid`` are low. The first two edges are those of the
+  reset synchronizer, since every flop resets synchronously. Quads, fills and texels in flight
+  when ``rst_n`` falls are discarded.
 - A core reset cancels every line request that was issued before it. The memory side must not
   return a fill for such a request. Fills offered after the reset for cancelled requests are
   dropped as stale (see below), but the memory side is required not to send them, because the
@@ -50,12 +52,15 @@ Reset rules:
   the first cycle in which ``quad_in_ready`` is high.
 - A core reset alone clears the event counters, ``STATUS.STALE_FILL`` and the state of every
   pending APB counter read, and leaves the APB registers (``CTRL``) as they are. An APB read of
-  a counter that is waiting for the core when ``rst_n`` falls ends with ``apb_pslverr`` high.
-  APB counter reads issued while the core is in reset end with ``apb_pslverr`` high.
+  a counter that is waiting for the core when ``rst_n`` falls ends with ``apb_pslverr`` high,
+  unless the core's answer was already crossing to the APB domain. In that case the read ends
+  without an error, within four ``pclk`` periods, with the count from before the reset. APB
+  counter reads issued while the core is in reset end with ``apb_pslverr`` high.
 - An APB reset alone returns ``CTRL`` to its reset value and leaves quads, fills and counters
   in the core running. With ``CTRL.GATE_EN`` back at 0 the clocks simply stay on.
-- While ``presetn`` is low, ``apb_pready`` is low. The first APB transfer may start in the
-  third ``pclk`` cycle after ``presetn`` rises.
+- From the second rising edge of ``pclk`` after ``presetn`` falls and while it is low,
+  ``apb_pready`` is low. The first APB transfer may start in the third ``pclk`` cycle after
+  ``presetn`` rises.
 
 Quad in
 -------

@@ -54,7 +54,7 @@ in cycle 1, the cycle between edges n and n+1.
      - stage 1: tap coordinates, line and group coordinates, first half of gy * pitch
    * - n+2
      - address/tag
-     - stage 2: line addresses, words, halves
+     - stage 2: line addresses, words
    * - n+3
      - address/tag
      - stage 3: line merge, tag-bank groups, per-bank word merge and lanes, credits
@@ -182,7 +182,10 @@ tl1_addr_tag
      - 1
      - in
      -
-     - the top takes the line request at this edge
+     - the top takes the line request at this edge if ``line_valid`` is high. The partition
+       sees a take only a cycle later, so it shows a request for one cycle and shows it again
+       later if it was not taken, and the top never raises ``line_ready`` in two cycles
+       running. A line request can leave every second cycle.
    * - ``fill_valid``, ``fill_slot``
      - 1, 9
      - in
