@@ -1,0 +1,279 @@
+Trnava-TL1 verification plan
+============================
+
+The top-level testbench ``tl1_tb`` checks ``tl1_top`` at its ports alone. It was written from
+the interface specification (*Trnava-TL1 interface*) and the reference model, without the RTL.
+It takes the hit latency and the bank and set mapping from *Trnava-TL1 partitions and their
+boundaries* (Conventions, Hit pipeline), and the directed miss cases from *Trnava-TL1 miss
+handling: protocol and model check* (Bench cases).
+
+Bench
+-----
+
+The design is instantiated once as ``dut`` with its default ``QUEUE_DEPTH``. The bench uses no
+DPI, writes no file and refers to nothing inside ``dut``. It reads one vector file,
+``tests/cases/layout_quads.hex``, from the project root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - role
+   * - ``tl1_tb_pkg``
+     - texture layout, memory image, register map, verdict and random numbers
+   * - ``tl1_tb_memory``
+     - memory side: takes line requests, checks them and returns fills after random delays, out
+       of order, or in the cycle after the request
+   * - ``tl1_tb_scoreboard``
+     - expected texels of every accepted quad, checked in acceptance order at the output
+   * - ``tl1_tb``
+     - clocks, resets, quad feeder, output ready, APB master and the runs
+
+``clk`` has the period that ``+period_ns`` gives (1 ns by default). ``pclk`` runs at 10 ns and
+starts 3.7 ns plus 0.29 ns times (seed mod 7) after time zero, so that its edges do not line
+up with ``clk``. All inputs of the ``clk`` domain, ``rst_n`` included, change at the falling
+edge of ``clk``. APB inputs and ``presetn`` change at the falling edge of ``pclk``.
+
+Random numbers come from a xorshift generator of the bench, seeded by ``+seed``, so that a run
+repeats in every simulator.
+
+Memory image
+~~~~~~~~~~~~
+
+Every byte of the memory side is a hash of its 40-bit byte address ``a`` and an image version
+``v``, in 32-bit arithmetic::
+
+    h = a[31:0] ^ (a[39:32] * 0x27D4EB2F) ^ (v * 0x9E3779B9)
+    h = h ^ (h >> 15);  h = h * 0x2C1B3C6D
+    h = h ^ (h >> 12);  h = h * 0x297A2D39
+    h = h ^ (h >> 15);  byte = h[7:0]
+
+The scoreboard computes a quad's sixteen texels when the quad is accepted, with the version of
+that moment. The memory side builds a fill from the version of the moment the fill is offered.
+The version changes only where no fill can bring the old image into a quad's texels:
+
+- when ``rst_n`` falls, since every request is then cancelled,
+- in the ``invalidate`` and ``gating`` runs, inside the tag clear, when no miss is outstanding.
+
+A fill for a cancelled request is never sent. Stale fills carry data of another version, so a
+stale fill that is written shows up as a texel mismatch.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - every texel, the tag and the quad order
+     - each output transfer equals the oldest accepted quad still in flight, tap by tap
+   * - output hold
+     - while ``texel_out_valid`` is high and ``texel_out_ready`` low, valid stays high and
+       ``texel_out_data`` and ``texel_out_tag`` hold
+   * - no spurious output
+     - ``texel_out_valid`` is high only with a quad in flight
+   * - latency floor
+     - a quad accepted at edge n is taken no earlier than edge n + 10
+   * - request hold
+     - a line request that is not taken keeps ``line_req_valid``, the address and the slot
+   * - request need
+     - every requested line is read by a quad in flight
+   * - outstanding requests
+     - no line is requested while its request is outstanding, slots of outstanding requests
+       differ, at most 16 are outstanding and at most four in each tag bank (slot bits 8:7)
+   * - fill rate
+     - two fills are taken at least four edges apart
+   * - reset
+     - ``quad_in_ready``, ``texel_out_valid``, ``line_req_valid`` and ``fill_ready`` are low
+       from the ninth ``clk`` edge of a core reset on, ``fill_ready`` stays low for 64 edges
+       after ``rst_n`` rises, and ``quad_in_ready`` is high by the 80th edge
+   * - APB reset
+     - ``apb_pready`` is low from the fifth ``pclk`` edge of an APB reset on
+   * - read data
+     - ``apb_prdata`` is zero outside the last cycle of a read
+   * - wait states
+     - ``CTRL``, ``STATUS`` and ``ID`` answer in two ``pclk`` cycles, and every transfer ends
+       within 12, setup cycle included
+   * - unmapped addresses
+     - reads end with ``apb_pslverr`` and zero data, writes with ``apb_pslverr``
+   * - unknown values
+     - no handshake output is unknown after the first reset has acted, and neither is the
+       data that a handshake carries
+   * - exact counters
+     - with the block idle, ``QUADS``, ``LINE_MISSES``, ``FILLS``, ``STALE_FILLS`` and
+       ``OUTPUT_STALL_CYCLES`` equal the bench's own counts since the last core reset
+   * - progress
+     - a quad returns at least every 20,000 cycles while quads wait, and a run ends within
+       3 ms
+
+The eight-edge allowance at the start of a core reset covers the reset synchronizer. The
+counters are compared with the quads the bench saw accepted, the requests it took, the fills it
+gave and the stall cycles it saw, so they are exact in random traffic too. ``LINE_HITS``,
+``PENDING_HITS`` and the two conflict counters are exact only in directed cases.
+
+Runs
+----
+
+Each run is selected by ``+test``, and the sign-off adds ``+period_ns=1``. A run prints short
+progress lines, ``FIGURE`` lines and ``BENCH PASS`` or ``BENCH FAIL`` as its last line. The
+first mismatch ends the run with ``$error``. A missed performance figure is printed as a
+``miss:`` line and fails the run at its end, so that the rest of the run still checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - run
+     - plusargs
+     - what it checks
+     - rule or finding
+   * - workload
+     - ``+test=workload``
+     - 64 one-line quads load the lines. A hit into an empty pipeline gives ``texel_out_valid``
+       first at edge n + 10. A 2,200-quad all-hit stream of one-line quads (no tag-bank or
+       data-bank conflict) returns 2,000 quads in 2,000 cycles. ``LINE_HITS`` rises by one per
+       quad, and ``PENDING_HITS`` and both conflict counters stay at zero. Then 1,000 idle cycles
+       with ``GATE_EN`` set, and 16 quads after them.
+     - throughput and latency (R13), idle window
+   * - layout
+     - ``+test=layout``
+     - 180 quads from the reference model: both formats across tile, line, group and 16-bit
+       edges, 32-bit texel (4, 0), two to four lines in one tag bank, two and four words in
+       one data bank, quads with four lines of one set, addresses that wrap. The
+       bench's texels must equal the model's. The quads go three times: with misses and random
+       fills, back to back with a one-cycle memory side, and with output stalls. Then streams
+       of 40 repeated quads on present lines with four and two lines in one tag bank and with
+       two and four words in each data bank, whose conflict counters must rise by exactly one
+       per extra line or word and quad, and whose returns must be spaced by that many cycles.
+     - R8, R2, R3, conflict costs
+   * - misses
+     - ``+test=misses``
+     - 500 random quads with fills after 1 to 120 cycles in random order, 500 with fills in
+       the cycle after the request, and a magnified stream whose misses take 250 to 400 cycles,
+       which must hold ``quad_in_ready`` low for at least 50 cycles.
+     - R1, R9, S3
+   * - stalls
+     - ``+test=stalls``
+     - random ``texel_out_ready`` (40%), then stalls of 30 to 120 cycles with misses pending.
+       ``OUTPUT_STALL_CYCLES`` is exact.
+     - output hold
+   * - resets
+     - ``+test=resets``
+     - a core reset, an APB reset during a counter read, and both together, each in traffic
+       with misses outstanding. Then both at their minimum lengths (``rst_n`` 40 ns,
+       ``presetn`` 3 ``pclk`` cycles), alone and together. After a core reset the first quad
+       goes in the first cycle with ``quad_in_ready`` high, ``CTRL`` is kept and the counters
+       start from zero. After an APB reset the first transfer starts in the third ``pclk``
+       cycle, ``CTRL`` is 0 and the core's traffic and counters go on.
+     - R5, reset rules
+   * - reset_apb
+     - ``+test=reset_apb``
+     - a core reset that falls 0 to 13 ``pclk`` cycles into a ``QUADS`` read, with ``pclk``
+       stretched by 0.1 ns plus 0.43 ns per step so that its phase sweeps ``clk``. The read
+       ends within 12 cycles. It may end without ``apb_pslverr`` only with the value before
+       the reset, and only within four ``pclk`` periods of ``rst_n`` falling. A later read
+       gives the exact count.
+     - S5
+   * - gating
+     - ``+test=gating``
+     - ``GATE_EN`` set on an idle block, then a counter read, an invalidate (after which a new
+       image must be fetched) and a core reset, each with the clocks gated.
+     - R4
+   * - invalidate
+     - ``+test=invalidate``
+     - an invalidate in a continuous all-hit stream, twice (the second time written twice,
+       to be merged), and once with misses outstanding. ``quad_in_ready`` must fall and rise
+       again, ``STATUS.INV_BUSY`` must clear, quads before the command return the old image
+       and quads after it the new one.
+     - S4
+   * - apb
+     - ``+test=apb``
+     - ``ID``, ``CTRL``, ``STATUS`` at reset, writes to ``CTRL`` and to read-only registers,
+       ``paddr[1:0]`` ignored, six unmapped addresses. A directed case gives ``QUADS`` 4,
+       ``LINE_HITS`` 1, ``LINE_MISSES`` 2, ``PENDING_HITS`` 1, ``FILLS`` 2, ``STALE_FILLS`` 0,
+       both conflict counters 0 and ``OUTPUT_STALL_CYCLES`` 7. Two stale fills (one on a
+       present line, which must keep its texels), ``STATUS.STALE_FILL`` and its W1C. Counter
+       reads during a 500-cycle core reset end with ``apb_pslverr``, ``STATUS.CORE_RESET`` is
+       set, and the reset clears ``STALE_FILL`` and the counters but not ``CTRL``.
+     - R5, register map
+   * - miss_cases
+     - ``+test=miss_cases``
+     - the bench cases TL1-MISS-a, -b (two and three quads), -c1, -c2, -c3 (the -b stimulus
+       with the backlog in the other half of the banks), -d, -e (lines present and missing)
+       and -stale, with a one-cycle memory side and fills held per line. Every quad is also held to the latency floor.
+     - S1, S2, S3, R1, R2, R5
+   * - random
+     - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - twelve rounds of random quads over four textures (both formats, a wrapping base, a pitch
+       that fills sets), with random gaps, output stalls and memory settings, each ended by an
+       invalidate, a core reset, an APB reset or a status read.
+     - R10, everything above in mixed order
+
+Figures
+~~~~~~~
+
+The ``workload`` run prints ``FIGURE quads_per_cycle`` (texel returns over 2,000 consecutive
+cycles divided by 2,000), ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` around those
+cycles, ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` around the idle window with
+``GATE_EN`` set, and ``FIGURE cycles``, the run's length in ``clk`` cycles.
+
+Results
+-------
+
+The last run of all twelve runs on the RTL, in Verilator and in the simulator, gave the same
+verdicts. Eleven runs pass. ``layout`` fails on two performance figures while every texel and
+counter in it is right:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream of 40 quads on present lines
+     - cycles from first to last return, expected
+     - measured
+   * - two words in each data bank
+     - 79
+     - 88
+   * - four words in each data bank
+     - 157
+     - 252
+
+``BANK_CONFLICT_CYCLES`` rises by exactly 40 and 120 in these streams, so the extra cycles are
+not counted as conflicts. The ``workload`` run reaches 1.000 quads per cycle.
+
+Reference model
+---------------
+
+``model/tl1_ref.py`` gives the texel function in plain Python: the taps of a quad, the line
+address, the byte offset, the word and half, the memory image and the output packing. Its test,
+``model/test_tl1_ref.py``, compares the layout with a walk of memory built from the layout's
+description, checks texel (4, 0) of a 32-bit texture (bytes 64 to 67 of its line, word 8) and
+checks that the vector file is current. It fails when the 32-bit tile offset is 16 instead of
+64, and when the Morton order of a group is swapped.
+
+``python3 model/tl1_ref.py --write-vectors`` regenerates ``tests/cases/layout_quads.hex``. Each
+line holds one quad and its expected ``texel_out_data`` over image version 7. The ``layout`` run
+compares its own texels with the file's before the quads are sent, which cross-checks the
+bench's layout code against the model's.
+
+Interpretations
+---------------
+
+Where the interface specification leaves a number open, the bench takes the reading below.
+
+- The first APB transfer after an APB reset has its setup cycle sampled at the third rising
+  ``pclk`` edge after ``presetn`` rises.
+- A counter read's 12 ``pclk`` cycles include the setup cycle.
+- A counter read that is waiting when ``rst_n`` falls may still end without an error if the
+  core answered before the reset reached it, but then with the count before the reset and
+  within four ``pclk`` periods.
+- The core receives an invalidate at the start of the stretch of at least 40 cycles in which
+  ``quad_in_ready`` stays low. No quad is accepted inside that stretch, so the image changes
+  there.
+- ``STATUS.STALE_FILL`` is read five ``pclk`` cycles after the stale fill is taken, since the
+  bit has to cross from the core.
+- Two fills are taken at least four edges apart, which is the weaker reading of "at least four
+  cycles for each fill".
+- In TL1-MISS-d the quads Q0 to Q8 take all eight credits of data bank 0 and one more, so B
+  can only be looked up after A's fill. The bench holds A for 300 cycles and then answers it,
+  with B answered at once whenever it is requested.
