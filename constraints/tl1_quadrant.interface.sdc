@@ -23,7 +23,13 @@ set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # REQUESTS
-set requests [get_ports {req_valid[*] req_slot[*] req_mask[*] req_lane[*] req_seq[*] req_wait[*]}]
+# The valid, slot and sequence bits are compared with the held fill word and the collection
+# position in the cycle they arrive, so they get the 350 ps budget of an input that feeds logic.
+set requests_logic [get_ports {req_valid[*] req_slot[*] req_seq[*]}]
+set_input_delay {*}$outside -max 350 $requests_logic
+set_input_delay {*}$outside -min 0 $requests_logic
+
+set requests [get_ports {req_mask[*] req_lane[*] req_wait[*]}]
 set_input_delay {*}$outside -max 650 $requests
 set_input_delay {*}$outside -min 0 $requests
 

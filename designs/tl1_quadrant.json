@@ -43,8 +43,11 @@
       "+test=gating",
       "+test=invalidate",
       "+test=apb",
+      "+test=miss_cases",
+      "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/tl1_ref.py",

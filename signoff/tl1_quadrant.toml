@@ -23,7 +23,15 @@ name = "scan_*"
 input_ns = [0.0, 0.650]
 
 [[timing.port]]
-name = "req_*"
+name = "req_mask"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "req_lane"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "req_wait"
 input_ns = [0.0, 0.650]
 
 [[timing.port]]
