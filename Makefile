@@ -25,6 +25,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that is rewritten only when the content of its inputs or a tool version changes,
@@ -101,14 +102,15 @@ $(foreach level,$(LEVELS),$(eval build/$(level)/equiv/placed.inputs: STAGE_INPUT
 $(foreach level,$(LEVELS),$(eval build/$(level)/equiv/placed.inputs: build/$(level)/placed/$(level).v))
 
 # CONTINUOUS INTEGRATION
-# The bench on RTL at every level, the quadrant through placement with its netlist proved against the RTL, and the
-# constraints of every level held to their limits. Every stage runs even after one fails, and any failure fails
+# The bench on RTL at every level, the quadrant through placement with its netlist proved against the RTL, the own
+# checks, and the constraints of every level held to their limits. Every stage runs even after one fails, and any failure fails
 # the test. The level runs of a stage write to folders of their own, so they go side by side.
 test:
 	@status=0; \
 	$(MAKE) -k -j 3 -O $(foreach level,$(LEVELS),function-$(level)) || status=1; \
 	$(MAKE) synth || status=1; \
 	$(MAKE) test-quadrant || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k -j 3 -O early || status=1; \
 	exit $$status
 

@@ -38,10 +38,11 @@ Reset rules:
   reset.
 - Either reset can be asserted at any time, alone or together with the other, including in
   the middle of traffic and in the middle of an APB transfer.
-- From the second rising edge of ``clk`` after ``rst_n`` falls, while the core is in reset, and
+- From the third rising edge of ``clk`` after ``rst_n`` falls, while the core is in reset, and
   until the tag initialization that follows it ends, ``quad_in_ready``, ``fill_ready``,
   ``line_req_valid`` and ``texel_out_valid`` are low. The first two edges are those of the
-  reset synchronizer, since every flop resets synchronously. Quads, fills and texels in flight
+  reset synchronizer, and the output registers reset on the third, since every flop resets
+  synchronously. Quads, fills and texels in flight
   when ``rst_n`` falls are discarded.
 - A core reset cancels every line request that was issued before it. The memory side must not
   return a fill for such a request. Fills offered after the reset for cancelled requests are
@@ -58,7 +59,7 @@ Reset rules:
   counter reads issued while the core is in reset end with ``apb_pslverr`` high.
 - An APB reset alone returns ``CTRL`` to its reset value and leaves quads, fills and counters
   in the core running. With ``CTRL.GATE_EN`` back at 0 the clocks simply stay on.
-- From the second rising edge of ``pclk`` after ``presetn`` falls and while it is low,
+- From the third rising edge of ``pclk`` after ``presetn`` falls and while it is low,
   ``apb_pready`` is low. The first APB transfer may start in the third ``pclk`` cycle after
   ``presetn`` rises.
 

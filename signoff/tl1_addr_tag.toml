@@ -50,6 +50,11 @@ sdc = ["constraints/tl1_addr_tag.shift.sdc"]
 name = "fakeram7_64x28"
 model = ["model/sram/fakeram7_64x28.sv"]
 
+# The bench tests this partition where it stands in the top, beside the other partition's SRAMs.
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/sram/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
