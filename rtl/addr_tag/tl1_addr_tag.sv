@@ -101,14 +101,16 @@ module tl1_addr_tag #(
   end
 
   // STAGES 1 AND 2
-  logic              release_quad;
-  logic              occupied_next;
-  logic              lines_valid;
-  logic [15:0]       line_found;
-  logic [15:0][30:0] line_address;
-  logic [23:0]       line_equal;
-  logic [15:0][3:0]  tap_word;
-  logic [15:0][3:0]  word_found;
+  logic                  release_quad;
+  logic                  occupied_next;
+  logic                  lines_valid;
+  logic [15:0][30:0]     line_address;
+  logic [15:0]           line_first;
+  logic [15:0]           line_late;
+  logic [3:0][3:0][1:0]  line_owner;
+  logic [15:0][3:0]      tap_word;
+  logic [15:0][3:0]      word_first;
+  logic [15:0][5:0]      word_same;
   logic [15:0][3:0][1:0] word_bank;
 
   tl1_tap_address u_tap_address (
@@ -125,41 +127,14 @@ module tl1_addr_tag #(
     .release_quad  (release_quad),
     .occupied_next (occupied_next),
     .lines_valid   (lines_valid),
-    .line_valid    (line_found),
     .line_address  (line_address),
-    .line_equal    (line_equal),
+    .line_first    (line_first),
+    .line_late     (line_late),
+    .line_owner    (line_owner),
     .tap_word      (tap_word),
-    .word_found    (word_found),
+    .word_first    (word_first),
+    .word_same     (word_same),
     .word_bank     (word_bank)
-  );
-
-  // STAGE 3: LINE MERGE
-  logic [15:0]             line_first;
-  logic [15:0]             line_late;
-  logic [15:0][15:0]       line_banks;
-  logic [15:0][3:0]        word_first;
-  logic [15:0][3:0][1:0]   word_lane;
-  logic [15:0][3:0][15:0]  word_taps;
-  logic [15:0][3:0][3:0]   word_line;
-  logic [15:0][2:0]        bank_words;
-  logic [1:0]              last_lane;
-
-  tl1_line_merge u_line_merge (
-    .line_valid   (line_found),
-    .line_address (line_address),
-    .line_equal   (line_equal),
-    .tap_word     (tap_word),
-    .word_found   (word_found),
-    .word_bank    (word_bank),
-    .line_first   (line_first),
-    .line_late    (line_late),
-    .line_banks   (line_banks),
-    .word_first   (word_first),
-    .word_lane    (word_lane),
-    .word_taps    (word_taps),
-    .word_line    (word_line),
-    .bank_words   (bank_words),
-    .last_lane    (last_lane)
   );
 
   // STAGE 3: LOOKUP ORDER, STAGE 4: REQUESTS
@@ -180,13 +155,11 @@ module tl1_addr_tag #(
     .line_address     (line_address),
     .line_first       (line_first),
     .line_late        (line_late),
-    .line_banks       (line_banks),
+    .line_owner       (line_owner),
+    .tap_word         (tap_word),
     .word_first       (word_first),
-    .word_lane        (word_lane),
-    .word_taps        (word_taps),
-    .word_line        (word_line),
-    .bank_words       (bank_words),
-    .last_lane        (last_lane),
+    .word_same        (word_same),
+    .word_bank        (word_bank),
     .collected        (collected_q),
     .bank_open        (bank_open),
     .release_quad     (release_quad),

@@ -8,13 +8,11 @@ module tl1_lookup_dispatch #(
   input  logic [15:0][30:0]       line_address,     // 4 * tag bank + pixel
   input  logic [15:0]             line_first,
   input  logic [15:0]             line_late,
-  input  logic [15:0][15:0]       line_banks,
-  input  logic [15:0][3:0]        word_first,
-  input  logic [15:0][3:0][1:0]   word_lane,
-  input  logic [15:0][3:0][15:0]  word_taps,
-  input  logic [15:0][3:0][3:0]   word_line,
-  input  logic [15:0][2:0]        bank_words,
-  input  logic [1:0]              last_lane,
+  input  logic [3:0][3:0][1:0]    line_owner,       // tag bank, pixel
+  input  logic [15:0][3:0]        tap_word,         // 4 * pixel + t
+  input  logic [15:0][3:0]        word_first,       // data bank, pixel
+  input  logic [15:0][5:0]        word_same,        // data bank, pixel pair
+  input  logic [15:0][3:0][1:0]   word_bank,
   input  logic                    collected,
   input  logic [3:0]              bank_open,        // the tag bank can take its head line
   output logic                    release_quad,
@@ -35,6 +33,63 @@ module tl1_lookup_dispatch #(
   output logic                    ev_tag_conflict,
   output logic                    ev_bank_conflict
 );
+
+  function automatic int pair_index(int first, int second);
+    if (first == 0)
+      return second - 1;
+    if (first == 1)
+      return second + 1;
+    return 5;
+  endfunction
+
+  // WORDS, LANES AND TAPS
+  logic [15:0][2:0]       bank_words;
+  logic [15:0][3:0][1:0]  word_lane;
+  logic [15:0][3:0][15:0] word_taps;
+  logic [1:0]             last_lane;
+
+  for (genvar d = 0; d < 16; d++) begin : g_data
+    logic [3:0][3:0] tap_hit;      // pixel, t
+
+    for (genvar p = 0; p < 4; p++) begin : g_pixel
+      for (genvar t = 0; t < 4; t++) begin : g_tap
+        assign tap_hit[p][t] = tap_word[4*p + t] == 4'(d);
+      end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_word
+      for (genvar q = 0; q < 4; q++) begin : g_later
+        if (q == p) begin : g_self
+          assign word_taps[d][p][4*q +: 4] = tap_hit[q];
+        end else if (q > p) begin : g_after
+          assign word_taps[d][p][4*q +: 4] = word_same[d][pair_index(p, q)] ? tap_hit[q] : 4'd0;
+        end else begin : g_before
+          assign word_taps[d][p][4*q +: 4] = 4'd0;
+        end
+      end
+    end
+
+    assign word_lane[d][0] = 2'd0;
+    assign word_lane[d][1] = 2'(word_first[d][0]);
+    assign word_lane[d][2] = 2'(word_first[d][0]) + 2'(word_first[d][1]);
+    assign word_lane[d][3] = 2'(word_first[d][0]) + 2'(word_first[d][1]) + 2'(word_first[d][2]);
+    assign bank_words[d] = 3'(word_first[d][0]) + 3'(word_first[d][1]) + 3'(word_first[d][2]) + 3'(word_first[d][3]);
+  end
+
+  logic [15:0] four_words;
+  logic [15:0] three_words;
+  logic [15:0] two_words;
+
+  for (genvar d = 0; d < 16; d++) begin : g_count
+    assign four_words[d] = bank_words[d] == 3'd4;
+    assign three_words[d] = bank_words[d] == 3'd3;
+    assign two_words[d] = bank_words[d] == 3'd2;
+  end
+
+  assign last_lane = |four_words ? 2'd3
+                   : |three_words ? 2'd2
+                   : |two_words ? 2'd1
+                   : 2'd0;
 
   // ADMISSION
   logic       admitted;
@@ -86,13 +141,11 @@ module tl1_lookup_dispatch #(
     always_comb begin
       head_set[b] = '0;
       head_tag[b] = '0;
-      head_banks[b] = '0;
       head_late[b] = 1'b0;
       for (int p = 0; p < 4; p++) begin
         if (head[b][p]) begin
           head_set[b] = line_address[4*b + p][5:0] ^ line_address[4*b + p][11:6];
           head_tag[b] = line_address[4*b + p][30:6];
-          head_banks[b] = line_banks[4*b + p];
           head_late[b] = line_late[4*b + p];
         end
       end
@@ -123,15 +176,17 @@ module tl1_lookup_dispatch #(
   assign lookup[2] = ready[2] & ~(lookup[0] & overlap[1]) & ~(lookup[1] & overlap[3]);
   assign lookup[3] = ready[3] & ~(lookup[0] & overlap[2]) & ~(lookup[1] & overlap[4]) & ~(lookup[2] & overlap[5]);
 
-  // The quad is done when every tag bank is empty or looks up its last line now.
+  // The quad is done when every tag bank is empty or looks up its last line now. That holds
+  // exactly when every bank with lines left is ready with its last one and no two heads share
+  // a data bank, so it is decided beside the chain of lookups and not behind it.
   logic [3:0] bank_done;
 
   for (genvar b = 0; b < 4; b++) begin : g_pick
     assign line_pick[4*b +: 4] = lookup[b] ? head[b] : 4'd0;
-    assign bank_done[b] = (line_left[4*b +: 4] == 4'd0) | (lookup[b] & ((line_left[4*b +: 4] & ~head[b]) == 4'd0));
+    assign bank_done[b] = (line_left[4*b +: 4] == 4'd0) | (ready[b] & ((line_left[4*b +: 4] & ~head[b]) == 4'd0));
   end
 
-  assign finish = active & (&bank_done);
+  assign finish = active & (&bank_done) & ~|overlap;
   assign release_quad = finish;
 
   always_ff @(posedge clk) begin
@@ -167,17 +222,32 @@ module tl1_lookup_dispatch #(
   logic              stage_done;
   logic [1:0]        stage_lanes;
 
-  // Each head line's words are gathered ahead of the choice, which then only selects them.
+  // Each head line's words are gathered ahead of the choice, which then only selects them. A
+  // pixel's word belongs to the head line when the owner of its line in that tag bank is the head.
   logic [3:0][15:0][15:0] head_taps;
   logic [3:0][15:0][1:0]  head_lane;
 
   for (genvar b = 0; b < 4; b++) begin : g_head_word
+    logic [3:0] in_head;
+
+    for (genvar p = 0; p < 4; p++) begin : g_owner
+      assign in_head[p] = head[b][line_owner[b][p]];
+    end
+
     for (genvar d = 0; d < 16; d++) begin : g_data
+      logic [3:0] chosen;
+
+      for (genvar p = 0; p < 4; p++) begin : g_pixel
+        assign chosen[p] = word_first[d][p] & (word_bank[d][p] == 2'(b)) & in_head[p];
+      end
+
+      assign head_banks[b][d] = |chosen;
+
       always_comb begin
         head_taps[b][d] = '0;
         head_lane[b][d] = '0;
         for (int p = 0; p < 4; p++) begin
-          if (word_first[d][p] & (word_line[d][p][3:2] == 2'(b)) & head[b][word_line[d][p][1:0]]) begin
+          if (chosen[p]) begin
             head_taps[b][d] = head_taps[b][d] | word_taps[d][p];
             head_lane[b][d] = head_lane[b][d] | word_lane[d][p];
           end

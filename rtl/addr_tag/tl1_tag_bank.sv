@@ -92,10 +92,15 @@ module tl1_tag_bank #(
       compare_valid <= lookup;
   end
 
+  // The way compare reads its own copy of the tag, so that the miss table's load stays off
+  // the compare and the wait flag behind it.
+  logic [24:0] compare_key;
+
   always_ff @(posedge clk) begin
     if (lookup) begin
       compare_set <= read_set;
       compare_tag <= lookup_tag;
+      compare_key <= lookup_tag;
     end
   end
 
@@ -111,12 +116,12 @@ module tl1_tag_bank #(
   logic [63:0] lru;
   logic [1:0]  free_way;
 
-  assign queued_match = queued_tag[0] == compare_tag;
+  assign queued_match = queued_tag[0] == compare_key;
 
   for (genvar w = 0; w < 2; w++) begin : g_compare
     assign bypass[w] = queued[0] & (queued_set[0] == compare_set) & (queued_way[0] == 1'(w));
     assign entry_pending[w] = bypass[w] | stored[w][Pending];
-    assign match[w] = bypass[w] ? queued_match : stored[w][Valid] & (stored[w][TagBits-1:0] == compare_tag);
+    assign match[w] = bypass[w] ? queued_match : stored[w][Valid] & (stored[w][TagBits-1:0] == compare_key);
   end
 
   assign compare_hit = |match;

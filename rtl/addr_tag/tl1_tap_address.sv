@@ -13,11 +13,13 @@ module tl1_tap_address (
   input  logic               release_quad,    // stage 3 is done with the stage 2 quad
   output logic               occupied_next,
   output logic               lines_valid,
-  output logic [15:0]        line_valid,      // 4 * tag bank + pixel
-  output logic [15:0][30:0]  line_address,    // line address bits 32:2
-  output logic [23:0]        line_equal,      // 6 * tag bank + pixel pair
+  output logic [15:0][30:0]  line_address,    // 4 * tag bank + pixel, line address bits 32:2
+  output logic [15:0]        line_first,
+  output logic [15:0]        line_late,
+  output logic [3:0][3:0][1:0] line_owner,    // tag bank, pixel
   output logic [15:0][3:0]   tap_word,        // 4 * pixel + t
-  output logic [15:0][3:0]   word_found,      // data bank, pixel
+  output logic [15:0][3:0]   word_first,      // data bank, pixel
+  output logic [15:0][5:0]   word_same,       // data bank, pixel pair
   output logic [15:0][3:0][1:0] word_bank      // tag bank of the pixel's word in the data bank
 );
 
@@ -170,14 +172,27 @@ module tl1_tap_address (
   logic [15:0][3:0][1:0] next_word_bank;
 
   for (genvar p = 0; p < 4; p++) begin : g_stage2
-    logic [30:0] product;
+    logic [30:0] low_part;
+    logic [30:0] high_part;
     logic [30:0] row_step;
-    logic [1:0][30:0] row_sum;
+    logic [29:0] top_majority;
+    logic [29:0] next_majority;
+    logic [1:0][30:0] row_sum;     // rows v and v + 1 in carry-save form, with row_carry
+    logic [1:0][30:0] row_carry;
 
-    assign product = {11'd0, s1_product_low[p]} + {5'd0, s1_product_high[p], 7'd0};
+    // Each row start stays in carry-save form, so that every line address takes a single
+    // carry-propagate add with its column group.
+    assign low_part = {11'd0, s1_product_low[p]};
+    assign high_part = {5'd0, s1_product_high[p], 7'd0};
     assign row_step = s1_row_cross[p] ? {18'd0, s1_pitch} : 31'd0;
-    assign row_sum[0] = s1_base + product;
-    assign row_sum[1] = s1_row_wrap[p] ? s1_base : s1_base + product + row_step;
+    assign top_majority = (s1_base[29:0] & low_part[29:0]) | (s1_base[29:0] & high_part[29:0])
+                        | (low_part[29:0] & high_part[29:0]);
+    assign row_sum[0] = s1_base ^ low_part ^ high_part;
+    assign row_carry[0] = {top_majority, 1'b0};
+    assign next_majority = (row_sum[0][29:0] & row_carry[0][29:0]) | (row_sum[0][29:0] & row_step[29:0])
+                         | (row_carry[0][29:0] & row_step[29:0]);
+    assign row_sum[1] = s1_row_wrap[p] ? s1_base : row_sum[0] ^ row_carry[0] ^ row_step;
+    assign row_carry[1] = s1_row_wrap[p] ? 31'd0 : {next_majority, 1'b0};
 
     for (genvar b = 0; b < 4; b++) begin : g_line
       logic row_pick;
@@ -190,7 +205,7 @@ module tl1_tap_address (
       assign row_ok = (s1_row_low[p][0][2] == b[1]) | (s1_row_low[p][1][2] == b[1]);
       assign column_ok = (s1_column_odd[p][0] == b[0]) | (s1_column_odd[p][1] == b[0]);
       assign next_line_valid[4*b + p] = row_ok & column_ok;
-      assign next_line_address[4*b + p] = row_sum[row_pick] + {18'd0, s1_column_group[p][column_pick]};
+      assign next_line_address[4*b + p] = row_sum[row_pick] + row_carry[row_pick] + {18'd0, s1_column_group[p][column_pick]};
     end
 
     for (genvar t = 0; t < 4; t++) begin : g_tap
@@ -230,13 +245,35 @@ module tl1_tap_address (
     end
   end
 
+  // LINE MERGE
+  logic [15:0]           next_line_first;
+  logic [15:0]           next_line_late;
+  logic [3:0][3:0][1:0]  next_line_owner;
+  logic [15:0][3:0]      next_word_first;
+  logic [15:0][5:0]      next_word_same;
+
+  tl1_line_merge u_line_merge (
+    .line_valid   (next_line_valid),
+    .line_address (next_line_address),
+    .line_equal   (next_line_equal),
+    .word_found   (next_word_found),
+    .word_bank    (next_word_bank),
+    .line_first   (next_line_first),
+    .line_late    (next_line_late),
+    .line_owner   (next_line_owner),
+    .word_first   (next_word_first),
+    .word_same    (next_word_same)
+  );
+
   always_ff @(posedge clk) begin
     if (s1_move) begin
-      line_valid <= next_line_valid;
       line_address <= next_line_address;
-      line_equal <= next_line_equal;
+      line_first <= next_line_first;
+      line_late <= next_line_late;
+      line_owner <= next_line_owner;
       tap_word <= next_tap_word;
-      word_found <= next_word_found;
+      word_first <= next_word_first;
+      word_same <= next_word_same;
       word_bank <= next_word_bank;
     end
   end
