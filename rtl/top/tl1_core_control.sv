@@ -155,9 +155,12 @@ module tl1_core_control (
   assign tag_ticked = tag_ticked_q;
 
   // STATUS
+  // The busy signals come from every corner of the die, so IDLE is gathered over two edges.
+  // It lags the core by one more cycle, well within the four pclk cycles that it may.
   logic init_status_q;
   logic inv_status_q;
   logic stale_q;
+  logic busy_q;
   logic idle_q;
 
   always_ff @(posedge clk) begin
@@ -165,6 +168,7 @@ module tl1_core_control (
       init_status_q <= 1'b1;
       inv_status_q <= 1'b0;
       stale_q <= 1'b0;
+      busy_q <= 1'b1;
       idle_q <= 1'b0;
     end else begin
       init_status_q <= init_wait_q | init_busy;
@@ -173,7 +177,8 @@ module tl1_core_control (
         stale_q <= 1'b1;
       else if (request_rise && command_clear_stale)
         stale_q <= 1'b0;
-      idle_q <= ~pipeline_busy & ~output_busy & ~line_port_valid;
+      busy_q <= pipeline_busy | output_busy | line_port_valid;
+      idle_q <= ~busy_q;
     end
   end
 

@@ -105,4 +105,9 @@ module tl1_fill_port (
   assign busy = full_q | lookup_q | pending_q | drain_delay_q | drain_armed_q;
   assign lookup_busy = lookup_q | pending_q | drain_delay_q | drain_armed_q;
 
+  // The slot is taken by the address/tag partition, and the words by the quadrants, two or
+  // more edges after the port register loads them. The layout times these paths so.
+  assert property (@(posedge clk) disable iff (rst) lookup_q |-> !$past(load));
+  assert property (@(posedge clk) disable iff (rst) fill_accept |-> !$past(load));
+
 endmodule

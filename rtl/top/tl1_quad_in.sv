@@ -43,7 +43,9 @@ module tl1_quad_in (
 
   // HANDSHAKE
   // quad_in_ready also holds the quads between acceptance and their last gather to 32,
-  // the number of return fields kept by sequence number.
+  // the number of return fields kept by sequence number. The gather stage lies at the far
+  // side of the die, so its count of finished quads is taken two edges late. The count then
+  // stands high for two cycles, which only delays a quad at the limit.
   logic       ready_q;
   logic       head_valid_q;
   logic       head_valid_next;
@@ -56,6 +58,7 @@ module tl1_quad_in (
   logic [1:0] write_index_q;
   logic [5:0] inflight_q;
   logic [5:0] inflight_next;
+  logic [1:0] finished_q;        // quad_finished, one and two edges ago
   logic [4:0] head_seq_q;
 
   assign quad_in_ready = ready_q;
@@ -66,7 +69,7 @@ module tl1_quad_in (
   assign entry_write = accepted & ~head_from_port;
   assign stored_next = stored_q + {1'b0, entry_write} - {1'b0, head_from_entry};
   assign head_valid_next = head_from_port | head_from_entry | (head_valid_q & ~head_pop);
-  assign inflight_next = inflight_q + {5'd0, accepted} - {5'd0, quad_finished};
+  assign inflight_next = inflight_q + {5'd0, accepted} - {5'd0, finished_q[1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,12 +79,14 @@ module tl1_quad_in (
       read_index_q <= '0;
       write_index_q <= '0;
       inflight_q <= '0;
+      finished_q <= '0;
       head_seq_q <= '0;
     end else begin
       ready_q <= ~block_next & ~(head_valid_next & (stored_next == 2'(ENTRIES))) & (inflight_next < 6'(INFLIGHT_LIMIT));
       head_valid_q <= head_valid_next;
       stored_q <= stored_next;
       inflight_q <= inflight_next;
+      finished_q <= {finished_q[0], quad_finished};
       if (head_from_entry)
         read_index_q <= (read_index_q == 2'(ENTRIES - 1)) ? 2'd0 : read_index_q + 2'd1;
       if (entry_write)

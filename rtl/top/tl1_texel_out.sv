@@ -30,21 +30,29 @@ module tl1_texel_out #(
   localparam int INDEX_BITS = $clog2(SKID_ENTRIES);
 
   // FINAL GATHER
-  // Each tap comes from one quadrant, and the others hold zero in its slot.
-  logic [1023:0] texel;
-  logic [15:0]   tap_mask;
+  // Each tap comes from one quadrant, and the others hold zero in its slot. Quadrants 0 and 1,
+  // and 2 and 3, are joined beside their faces, so that only one word a tap crosses the middle
+  // of the stack. The pairs are kept, since synthesis would otherwise fold all four into one
+  // gate a bit and place it at the output.
+  (* keep *) logic [1023:0] pair_low;    // quadrants 0 and 1
+  (* keep *) logic [1023:0] pair_high;   // quadrants 2 and 3
+  logic [15:0]                mask_low;
+  logic [15:0]                mask_high;
+  logic [1023:0]              texel;
+  logic [15:0]                tap_mask;
+
+  assign pair_low = gather_data[1023:0] | gather_data[2047:1024];
+  assign pair_high = gather_data[3071:2048] | gather_data[4095:3072];
+  assign mask_low = gather_mask[15:0] | gather_mask[31:16];
+  assign mask_high = gather_mask[47:32] | gather_mask[63:48];
+  assign tap_mask = mask_low | mask_high;
 
   always_comb begin
     for (int tap = 0; tap < 16; tap++) begin
       logic [63:0] word;
       logic        half;
 
-      word = '0;
-      tap_mask[tap] = 1'b0;
-      for (int quadrant = 0; quadrant < 4; quadrant++) begin
-        word |= gather_data[1024*quadrant + 64*tap +: 64];
-        tap_mask[tap] |= gather_mask[16*quadrant + tap];
-      end
+      word = pair_low[64*tap +: 64] | pair_high[64*tap +: 64];
       half = lane_half[tap / 4] ^ tap[0];
       if (lane_format)
         texel[64*tap +: 64] = word;
@@ -160,6 +168,9 @@ module tl1_texel_out #(
   end
 
   // OUTPUT REGISTER
+  // A lane enters the output register only while the skid entries are empty, and a quad
+  // leaves the skid entries only while they hold one. The word select therefore follows
+  // skid_empty alone, which keeps texel_out_ready off the select of 1,024 multiplexers.
   logic [11:0]   out_tag_q;
   logic [1023:0] out_next;
   logic [11:0]   out_tag_next;
@@ -168,7 +179,7 @@ module tl1_texel_out #(
     out_next = texel;
     out_tag_next = lane_tag;
     for (int entry = 0; entry < SKID_ENTRIES; entry++) begin
-      if (from_skid && skid_head_q == INDEX_BITS'(entry)) begin
+      if (!skid_empty && skid_head_q == INDEX_BITS'(entry)) begin
         out_next = skid_data[entry];
         out_tag_next = skid_tag[entry];
       end
