@@ -8,3 +8,17 @@ set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 # with the functional ones.
 
 source [file join [file dirname [info script]] tl1_top.interface.sdc]
+
+# scan_en changes only between shift and capture, with a whole 10 ns shift cycle to settle. Layout times it
+# over ten core periods and keeps its hold check at the launch edge.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# FILL WORD
+# The fill port register loads a line two or more edges before the address/tag partition takes its slot, and four
+# or more before the quadrants take its words, since the lookup enters that partition through a register and
+# fill_accept leaves it from one. The tl1_fill_port assertions check both. These paths are timed over two core
+# periods and keep their hold check at the launch edge.
+set fill_word [get_cells {u_fill_port.data_q* u_fill_port.slot_q*}]
+set_multicycle_path -setup 2 -from $fill_word
+set_multicycle_path -hold 1 -from $fill_word

@@ -68,6 +68,9 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[13]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n and presetn are synchronized inside, so their paths are bounded to one core period and have no hold check.
+# Each takes an arrival at the edge of its own domain, without which the timer leaves the bound unchecked.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

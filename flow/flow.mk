@@ -97,6 +97,15 @@ image-$1:
 	LAYOUT_WIDTH=$$$$(( 2 * $(or $(IMAGE_WIDTH),800) )) \
 	QT_QPA_PLATFORM=offscreen openroad -exit $(PROJECT_DIR)/scripts/layout_image.tcl
 	magick $(call flow_work,$1)/$1_place_full.png -resize 50% -colors 64 PNG8:$(call flow_work,$1)/$1_place.png
+
+.PHONY: congestion-image-$1
+congestion-image-$1:
+	LAYOUT_DEF=$(call flow_results,$1)/3_place.def \
+	LAYOUT_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)" \
+	LAYOUT_IMAGE=$(call flow_work,$1)/$1_congestion_full.png \
+	LAYOUT_WIDTH=$(or $(IMAGE_WIDTH),800) \
+	QT_QPA_PLATFORM=offscreen openroad -exit $(FLOW_MK_DIR)/scripts/congestion_image.tcl
+	magick $(call flow_work,$1)/$1_congestion_full.png -resize 50% -colors 64 PNG8:$(call flow_work,$1)/$1_congestion.png
 endef
 
 $(foreach level,tl1_quadrant tl1_addr_tag tl1_top,$(eval $(call flow_level,$(level))))

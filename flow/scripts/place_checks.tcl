@@ -49,6 +49,9 @@ foreach inst $macros {
   }
 }
 
+# CLOCK GATES
+source [file join [file dirname [info script]] check_clock_gates.tcl]
+
 # SUPPLIES
 foreach net [$block getNets] {
   if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {

@@ -52,3 +52,44 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan swap: $swapped flops"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the SE pin of the clock gates that it inserts low, and the gated flops would
+# then hold in shift. Each gate's SE joins scan_en, and a tie cell left without a load goes.
+set joined 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if { $old_net == $scan_en_net } {
+    continue
+  }
+  if { $old_net != "NULL" } {
+    $test_enable disconnect
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 && [llength [$old_net getBTerms]] == 0 } {
+      foreach iterm [$old_net getITerms] {
+        if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $test_enable connect $scan_en_net
+  incr joined
+}
+
+puts "Scan swap: clock gate test enables joined to scan_en: $joined"
+
+# CONSTRAINTS
+# A constraint that names a register went with the flop that it named, so the constraints are
+# read once more for the scan flops, which carry the same names.
+read_sdc $::env(FLOW_SDC_SOURCE)

@@ -16,6 +16,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
   $(QUADRANT_ABSTRACT)/tl1_quadrant_fast.lib $(ADDR_TAG_ABSTRACT)/tl1_addr_tag_fast.lib
 
 # FLOORPLAN
+# The address/tag column stands on both the track grid of the partitions and the site grid of
+# the rows, 8.64 um west of the quadrants.
+export TOP_ADDR_TAG_ORIGIN = 1.728 3.84
+
 # 5,890 sites by 1,237 rows, which end under the halo above quadrant 3. The address/tag column stands on the west, the quadrants are
 # stacked east of it with plain channels, and the east strip holds the final gather.
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -34,4 +38,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# Fences hold the fill and line request registers beside their pins during global placement,
+# and a setup repair follows the repair of slew.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_stitch.tcl
+export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
