@@ -102,7 +102,8 @@ every ``quad_in_*`` signal stable.
      - returned unchanged with the quad's texels
 
 ``quad_in_ready`` is low during reset and tag initialization, when the four-entry quad-in
-queue is full, and from the cycle in which the core receives an invalidate command until the
+queue is full, when 32 quads have been accepted and not yet gathered (which only long output
+stalls reach), and from the cycle in which the core receives an invalidate command until the
 clear that follows it ends.
 
 Taps
