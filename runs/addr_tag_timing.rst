@@ -171,3 +171,198 @@ equivalence check were run as follows.
 The placement stops after detailed placement at the flow's check of clock gate test enables,
 which finds three clock gates replaced by clock inverters (one with the netlist from before).
 The timing report of that step is written before the check, and the figures above come from it.
+
+Second round
+------------
+
+A second round of RTL changes took the placed worst slack of the partition from -90.6 ps to
+-64.6 ps and the total negative slack from -34,007 ps to -6,751 ps, for 693 more cells. Stage 3
+no longer limits the partition, and the worst paths now end at the word merge of stage 2. No
+stage boundary moved. The hit latency, the throughput and every partition port are unchanged.
+
+Causes
+~~~~~~
+
+- The room of a head line was found only after the head had been chosen. Its set and tag were
+  selected, carried to the miss table and compared there with the four entries, the compare and
+  the barred fill. Room then fed the bank's ``ready`` and the release.
+- The data banks of a head were gathered through the owner of each pixel after the choice, so
+  the overlap of heads, and the release behind it, waited for the choice as well.
+- The head was taken from the lines of the pass in force, which are known only once every
+  tag bank's first-pass lines have been counted.
+
+Changes
+~~~~~~~
+
+- Stage 2 registers the set of each line (``line_set``, 96 flops). The low six bits of the line
+  address registers are no longer read, so the flop count is unchanged.
+- Each miss table finds the set terms of room for all four lines of its tag bank from the stage 2
+  registers. These are the entries that hold the line's set, the ways that are used or barred and
+  whether the compare holds the same set. The head choice then selects these terms, and only the
+  tag compares with the entries and with the compare still wait for the head's tag.
+- The head of each tag bank is found for both passes at once, and the pass decision selects one
+  of the two.
+- The data banks of every line are found from the stage 2 registers, and the head choice selects
+  them on its way to the overlap of heads.
+- The wait of a second-pass line behind the last first-pass lookups is found for every line
+  ahead of the choice.
+
+We also compared every line with its miss-table entries before the choice, tags included, so
+that room no longer waited for the head at all. That cost 3,400 cells and raised the utilization
+from 52% to 57%. The line registers were drawn toward the four miss tables, and both stage 2
+and stage 3 lost on the longer wires. The placed worst slack fell to -145.4 ps, so that version
+was not kept.
+
+Results
+~~~~~~~
+
+The figures were obtained as in the first round. The before column is the first-round RTL,
+synthesized and placed again with the current flow, which gave the first round's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - cells
+     - 24,881
+     - 25,574
+   * - flops
+     - 4,615
+     - 4,615
+   * - clock gates
+     - 413
+     - 413
+   * - synthesis estimate slack (ps)
+     - 1
+     - -1
+   * - synthesis ideal-clock WNS (ps)
+     - -151.7
+     - -178.8
+   * - synthesis ideal-clock TNS (ps)
+     - -32,294
+     - -42,908
+   * - placed utilization
+     - 52%
+     - 53%
+   * - placed WNS (ps)
+     - -90.6
+     - -64.6
+   * - placed TNS (ps)
+     - -34,007
+     - -6,751
+   * - placed WNS, functional mode (ps)
+     - -93.2
+     - -64.6
+
+The worst slack of each group of endpoints was timed on the resized placement, before detailed
+placement, in functional mode. These figures run a few picoseconds worse than the report above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - stage
+     - before (ps)
+     - after (ps)
+   * - ``s1_product_low``, ``s1_product_high``
+     - 1
+     - -55.2
+     - -21.6
+   * - ``word_first``
+     - 2
+     - -91.4
+     - -72.8
+   * - ``word_same``
+     - 2
+     - -86.5
+     - -68.8
+   * - ``line_late``
+     - 2
+     - -82.1
+     - -54.9
+   * - ``line_first``
+     - 2
+     - -32.4
+     - -27.3
+   * - ``admitted``
+     - 3
+     - -98.5
+     - 15.3
+   * - ``ready`` (copy of ``quad_ready``)
+     - 3
+     - -83.9
+     - 12.0
+   * - ``line_done``
+     - 3
+     - -77.7
+     - 2.3
+   * - clock gate enables
+     - 3
+     - -81.0
+     - -14.6
+   * - ``stage_valid``
+     - 3
+     - -89.7
+     - -24.0
+   * - ``stage_mask``
+     - 3
+     - -86.5
+     - -24.1
+   * - ``req_wait``
+     - 4
+     - -20.4
+     - -0.2
+
+Worst placed endpoints after:
+
+.. code-block:: text
+
+   u_tap_address.s1_product_low[43]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L) u_tap_address.word_first[23]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  -64.64
+   u_tap_address.s1_product_low[43]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_R) u_tap_address.word_same[45]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)  -63.15
+   u_tap_address.s1_product_low[43]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_L) u_tap_address.line_late[6]$_DFFE_PP_/D (SDFHx4_ASAP7_75t_L)  -45.50
+
+The placement ran to its end this time. The check of clock gate test enables found all 413
+clock gates with their test enable on ``scan_en``.
+
+What limits it now
+~~~~~~~~~~~~~~~~~~
+
+The worst path runs from the stage 1 products through the row add, the line address add and a
+31-bit line compare, which ends about 815 ps into the cycle. Each line compare then fans out to
+the word merge of all 16 data banks, whose registers are spread wide, and a buffer with 17
+loads and its wires take most of the remaining 190 ps. Stage 3 still misses by about 25 ps, on
+the lookup chain into ``stage_valid``, ``stage_mask`` and the clock gates.
+
+Further steps that we expect to pay:
+
+- Compare two line addresses in carry-save form, which takes the carry-propagate add off the
+  compare. We estimate about 4,000 cells for the 24 pairs of lines.
+- Register the line compares and the early word terms in stage 2 and finish the word merge in
+  stage 3. Stage 3 has no room for that yet.
+
+Checks
+~~~~~~
+
+- The equivalence check proved the new netlist equal to the new RTL.
+- The new and the first-round partition RTL were simulated side by side as in the first round.
+  Six seeds of 200,000 cycles each gave no difference. The check was seen to fail when the new
+  RTL lost the barred term of a line's free ways (175,957 differing cycles with seed 1).
+- The top-level testbench was built in Verilator on the whole RTL with the new partition and run
+  at a 1 ns period. ``workload``, ``misses``, ``random`` (seed 2), ``invalidate`` and
+  ``miss_cases`` passed. ``layout`` failed only on its two data-bank conflict figures, which are
+  the same as before (88 cycles for 79 expected, 252 for 157).
+
+Commands
+~~~~~~~~
+
+Synthesis, placement and the equivalence check were run as in the first round, in the scratch
+folder ``build/addr_tag_timing2/v6``.
+
+.. code-block:: sh
+
+   make place-tl1_addr_tag FLOW_WORK_tl1_addr_tag=$PWD/build/addr_tag_timing2/v6/flow \
+       FLOW_NETLIST_tl1_addr_tag=$PWD/build/addr_tag_timing2/v6/synth/tl1_addr_tag.v
+   tools/equiv.sh tl1_addr_tag build/addr_tag_timing2/v6/synth/tl1_addr_tag.v \
+       build/addr_tag_timing2/v6/synth/hints build/addr_tag_timing2/v6/equiv clk "" rtl/addr_tag/*.sv

@@ -1,0 +1,188 @@
+Runs
+====
+
+Each row is a run of the physical flow at 1,000 ps, read from the placed database
+(``3_place``) unless the stage says otherwise. Setup figures are at the slow corner, hold at
+the fast corner with ideal clocks, before any hold repair. Functional figures hold ``scan_en``
+low. The flow constraints leave it free, and their figure is given where it is worse.
+Overflow is the placer's final overflow, and congestion the share of the routing target that
+the busiest 5% of the die reaches at global placement (horizontal / vertical). Utilization
+counts cells, taps and macros over the core, by ``scripts/check_floorplan.py``.
+
+Figures for ``tl1_top`` rest on abstracts of the placed partitions and are estimates. The commit
+column names the commit whose files made the run; ``uncommitted`` marks trial runs on files that
+changed before they were committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - congestion
+     - utilization
+     - area (um2)
+   * - :doc:`quadrant_first`
+     - uncommitted
+     - ``tl1_quadrant``, trial netlist
+     - placed
+     - -64.2 (flow -81.4)
+     - -3,119
+     - 0.2
+     - 0.099
+     - 0.60 / 0.63
+     - 53%
+     - 8,930
+   * - :doc:`quadrant_first`
+     - uncommitted
+     - ``tl1_quadrant``, 12,418 cells
+     - placed
+     - -70.4 (flow -74.6)
+     - -2,685
+     - 4.1
+     - 0.099
+     - 0.60 / 0.77
+     - 50.6%
+     - 8,550
+   * - :doc:`quadrant_first`
+     - uncommitted
+     - same, chains ending at the ports
+     - placed
+     - -61.2 (flow -74.7)
+     - -2,624
+     - -2.7
+     - 0.099
+     - 0.60 / 0.77
+     - 50.6%
+     - 8,550
+   * - :doc:`quadrant_first`
+     - uncommitted
+     - ``tl1_quadrant``, 13,734 cells
+     - placed
+     - -59.1 (flow -66.1)
+     - -3,175
+     - -6.6
+     - 0.100
+     - 0.63 / 0.75
+     - 51.5%
+     - 8,707
+   * - :doc:`quadrant_first`
+     - uncommitted
+     - same
+     - clock tree, with repair
+     - flow -43.6
+     - flow -56,008
+     - -42.3
+     -
+     -
+     -
+     -
+   * - :doc:`addr_tag_density`
+     - uncommitted
+     - ``tl1_addr_tag``, 23,572 cells, density 0.60
+     - placed
+     - -238.5
+     - -105,828
+     - -9.5
+     - 0.099
+     - 0.62 / 1.04
+     - 49.5%
+     - 4,628
+   * - :doc:`addr_tag_density`
+     - uncommitted
+     - same, density 0.70
+     - placed
+     - -215.4
+     - -87,076
+     - -10.3
+     - 0.099
+     - 0.68 / 1.07
+     - 49.2%
+     - 4,598
+   * - :doc:`top_channels`
+     - uncommitted
+     - ``tl1_top``, 16,482 cells, die 311 x 338
+     - placed
+     - -494.2
+     - -310,570
+     - -9.5
+     - 0.100
+     - 1.22 / 1.18
+     -
+     - 85,259
+   * - :doc:`top_channels`
+     - uncommitted
+     - same, soft channels, die 320 x 336
+     - placed
+     - -895.1
+     - -190,744
+     - -9.8
+     - 0.099
+     - 1.04 / 1.25
+     -
+     - 85,249
+   * - :doc:`top_timing`
+     - uncommitted
+     - ``tl1_top``, late count of finished quads, paired gather
+     - placed
+     - -714.0 (flow -766.1)
+     - -67,470
+     - -9.7
+     - 0.117
+     - 1.02 / 1.21
+     -
+     - 85,139
+   * - :doc:`top_timing`
+     - uncommitted
+     - same, fences, two-cycle fill word, repair after placement, gather pairs kept
+     - placed
+     - 29.7
+     - 0
+     - -9.8
+     - 0.076
+     - 1.14 / 1.25
+     -
+     - 84,813
+   * - :doc:`top_timing`
+     - 802c090
+     - ``tl1_top``, 17,376 cells, on abstracts of the current partitions
+     - placed
+     - 69.6
+     - 0
+     - -9.7
+     - 0.099
+     - 1.27 / 1.37
+     -
+     - 84,813
+   * - :doc:`quadrant_first`
+     - 5177d3a
+     - ``tl1_quadrant``, 14,353 cells, request inputs at 350 ps
+     - placed
+     - 54.5
+     - 0
+     - -4.4
+     -
+     -
+     - 51.6%
+     - 8,725
+   * - :doc:`addr_tag_timing`
+     - 60c6ce1
+     - ``tl1_addr_tag``, 24,881 cells, stages 2 to 4 shortened
+     - placed
+     - -90.6 (functional -93.2)
+     - -34,007
+     -
+     -
+     -
+     - 52%
+     -
+
+Pictures: ``tl1_quadrant_place.png`` (the run at 5177d3a), ``tl1_top_place.png`` (the run at
+802c090) and ``tl1_addr_tag_place.png`` (an uncommitted trial of the density record), with the
+placer's estimate of routing demand at the top in ``top_timing_congestion.png``. :doc:`floorplan_check` shows the floorplan and constraint checks
+failing on bad inputs.

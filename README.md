@@ -1,0 +1,83 @@
+# Trnava-TL1
+
+Trnava-TL1 is the texture L1 cache of one GPU shader multiprocessor. It takes one quad of four
+bilinear footprints (sixteen taps) per cycle, looks their 128-byte lines up in four tag banks,
+reads the texels from sixteen data banks of 4 KB, fetches missing lines from the memory side in
+any order, and returns sixteen 64-bit texel slots per quad in the order the quads came in. It is
+built in ASAP7 at 1.0 GHz (1,000 ps at SS, 0.63 V, 100 C) as three hardened levels: `tl1_top`,
+one `tl1_addr_tag` and four `tl1_quadrant` from one abstract, with 40 SRAMs in all.
+
+![Placed top level with the address/tag column and the four quadrants](runs/tl1_top_place.png)
+
+The picture is the top level placed on abstracts of the placed partitions (run `top_timing`,
+FIGURES_COMMIT).
+
+## Status
+
+Not signed off. The design stands at placement at every level: there is no clock tree,
+routing, GDS or whole sign-off run yet, and RTL freeze has not been declared. Figures below
+come from the runs named beside them, at commit FIGURES_COMMIT unless the row says otherwise.
+Figures of the top rest on abstracts of the placed partitions and are estimates.
+
+| target | limit | measured | source | state |
+|---|---|---|---|---|
+| core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | QUAD_WNS | runs/README.rst, quadrant at placement | met at placement |
+| core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | ADDR_WNS | runs/addr_tag_timing.rst | open |
+| core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | TOP_WNS | runs/top_timing.rst | met at placement, estimate |
+| throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload` in `make test` | met on RTL |
+| hit latency | at most 12 cycles | 10 (asserted) | bench run `test=workload` | met on RTL |
+| data-bank conflict cost | one cycle per extra word (interface specification) | 88 and 252 cycles against 79 and 157 | bench run `test=layout` | open, listed in signoff/pending |
+| cells as placed | about 111,000 | CELLS_PLACED | runs/README.rst and runs/synthesis.rst | estimate |
+| SLVT share | at most 32% of cells | 0.0% (quadrant placed) | `make check-slvt` | met where placed |
+| utilization | quadrant 53%, address/tag 52% | QUAD_UTIL, ADDR_UTIL | `make check-floorplan-LEVEL` | near target |
+| miss handling model check | both models pass | pass, 2.6 million states | `make model`, doc/miss_handling.rst | closed |
+| constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | closed |
+| skew across the hierarchy | at most 100 ps | not measured | no clock tree yet | open |
+| idle standard-cell power | at most 15% of full load | not measured | no routed layout yet | open |
+| static IR drop | 3% in all (0.8% each partition, 2.2% top) | not measured | no routed layout yet | open |
+| DRC, LVS, antennas | none | not run | no GDS yet | open |
+| ECO revision (quad in to the north edge) | signs off with the frozen clock tree | not started | | open |
+
+## What is open
+
+- Clock trees, routing, GDS, partition views for each corner, and whole `signoff run` at each
+  level, then flat timing across the hierarchy and the figures that need a routed layout.
+- Placed timing of the address/tag partition (see its run record for the limiting paths).
+- The data-bank conflict throughput of the interface specification: at a queue depth of 8, a
+  bank's entries are held for about eleven cycles, so four words in one bank cost about 5.5
+  cycles a quad. It stands in `signoff/pending`.
+- Mutants and coverage in CI: mutants need every bench run to pass first.
+- The ECO revision.
+
+## Building and testing
+
+The CI test command is `make test`. It runs, for every level, `signoff run --only
+lock,design,bench` (the testbench on RTL), synthesis of every level, the quadrant through
+placement with its placed netlist proved equal to the RTL, the project's own checks, and
+`signoff run --early` at every level. It takes about ten minutes on 15 cores.
+
+Other targets:
+
+- `make model`: the Murphi models of the miss handling (needs the rumur package).
+- `make synth`, `make place-LEVEL`, `make equiv`, `make early`.
+- `make signoff`: every level through sign-off, partitions first (not yet complete).
+
+The project needs the installed sign-off command `signoff`, the OpenROAD flow scripts with the
+ASAP7 platform (`FLOW_HOME`), Verilator and Python 3. Synthesis, layout, simulation and
+equivalence tools, their versions, and which runs each step are listed in `tools/README.rst`;
+the rest of the project names them only through the variables of `tools/tools.mk`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, partition boundaries, miss handling, verification plan, integration notes, design review |
+| `rtl/` | RTL by level (`top`, `addr_tag`, `quadrant`) and the wrappers in `common` |
+| `model/` | Python reference model, Murphi models, SRAM models |
+| `tb/`, `tests/cases/` | top-level testbench and its generated vectors |
+| `constraints/` | constraints by level and mode |
+| `flow/`, `scripts/` | floorplan, pin, macro, supply grid and placement hooks, layout checks and pictures |
+| `checks/` | the project's own checks |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
+| `runs/` | run table, run records and layout pictures |
+| `tools/` | tool settings, synthesis script and versions |
