@@ -9,27 +9,26 @@ one `tl1_addr_tag` and four `tl1_quadrant` from one abstract, with 40 SRAMs in a
 
 ![Placed top level with the address/tag column and the four quadrants](runs/tl1_top_place.png)
 
-The picture is the top level placed on abstracts of the placed partitions (run `top_timing`,
-FIGURES_COMMIT).
+The picture is the top level placed on abstracts of the placed partitions (run 10 of the top timing record, commit 802c090).
 
 ## Status
 
 Not signed off. The design stands at placement at every level: there is no clock tree,
 routing, GDS or whole sign-off run yet, and RTL freeze has not been declared. Figures below
-come from the runs named beside them, at commit FIGURES_COMMIT unless the row says otherwise.
+come from the runs named beside them, at the commit that each row names.
 Figures of the top rest on abstracts of the placed partitions and are estimates.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | QUAD_WNS | runs/README.rst, quadrant at placement | met at placement |
-| core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | ADDR_WNS | runs/addr_tag_timing.rst | open |
-| core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | TOP_WNS | runs/top_timing.rst | met at placement, estimate |
-| throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload` in `make test` | met on RTL |
+| core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +54.5 ps, TNS 0 | runs/README.rst, commit 5177d3a | met at placement |
+| core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -90.6 ps | runs/addr_tag_timing.rst, commit 60c6ce1 | open |
+| core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +69.6 ps, TNS 0 | runs/top_timing.rst, commit 802c090 | met at placement, estimate |
+| throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, sign-off bench check at commit 7d0102e | met on RTL |
 | hit latency | at most 12 cycles | 10 (asserted) | bench run `test=workload` | met on RTL |
 | data-bank conflict cost | one cycle per extra word (interface specification) | 88 and 252 cycles against 79 and 157 | bench run `test=layout` | open, listed in signoff/pending |
-| cells as placed | about 111,000 | CELLS_PLACED | runs/README.rst and runs/synthesis.rst | estimate |
+| cells as placed | about 111,000 | 99,669 synthesized (4 x 14,353 + 24,881 + 17,376); about 125,000 placed with buffers (4 x 16,214 + 27,035 + 32,982) | runs/synthesis.rst, runs/own_checks.rst, placement trials | estimate |
 | SLVT share | at most 32% of cells | 0.0% (quadrant placed) | `make check-slvt` | met where placed |
-| utilization | quadrant 53%, address/tag 52% | QUAD_UTIL, ADDR_UTIL | `make check-floorplan-LEVEL` | near target |
+| utilization | quadrant 53%, address/tag 52% | 51.6%, 52% | `make check-floorplan-LEVEL` | near target |
 | miss handling model check | both models pass | pass, 2.6 million states | `make model`, doc/miss_handling.rst | closed |
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | closed |
 | skew across the hierarchy | at most 100 ps | not measured | no clock tree yet | open |
