@@ -335,10 +335,17 @@ the word merge of all 16 data banks, whose registers are spread wide, and a buff
 loads and its wires take most of the remaining 190 ps. Stage 3 still misses by about 25 ps, on
 the lookup chain into ``stage_valid``, ``stage_mask`` and the clock gates.
 
+We also tried adding the base and the pitch in stage 1, so that both rows of a pixel take a
+single carry-save step in stage 2. That raised the worst slack at ``line_late`` to -14.5 ps and
+at ``line_first`` to +24.2 ps, but the word merge was placed worse (-114.0 ps at ``word_same``,
+timed as in the table above), and the placed worst slack fell to -105.6 ps for 843 more cells.
+So the spread of the word merge, more than the depth of the add, limits stage 2 now.
+
 Further steps that we expect to pay:
 
 - Compare two line addresses in carry-save form, which takes the carry-propagate add off the
-  compare. We estimate about 4,000 cells for the 24 pairs of lines.
+  compare and leaves that time to the wires of the word merge. We estimate about 4,000 cells for
+  the 24 pairs of lines.
 - Register the line compares and the early word terms in stage 2 and finish the word merge in
   stage 3. Stage 3 has no room for that yet.
 

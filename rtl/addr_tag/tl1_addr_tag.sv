@@ -105,6 +105,7 @@ module tl1_addr_tag #(
   logic                  occupied_next;
   logic                  lines_valid;
   logic [15:0][30:0]     line_address;
+  logic [15:0][5:0]      line_set;
   logic [15:0]           line_first;
   logic [15:0]           line_late;
   logic [3:0][3:0][1:0]  line_owner;
@@ -128,6 +129,7 @@ module tl1_addr_tag #(
     .occupied_next (occupied_next),
     .lines_valid   (lines_valid),
     .line_address  (line_address),
+    .line_set      (line_set),
     .line_first    (line_first),
     .line_late     (line_late),
     .line_owner    (line_owner),
@@ -140,6 +142,7 @@ module tl1_addr_tag #(
   // STAGE 3: LOOKUP ORDER, STAGE 4: REQUESTS
   logic [3:0]       bank_open;
   logic [3:0]       head_valid;
+  logic [3:0][3:0]  head;
   logic [3:0][5:0]  head_set;
   logic [3:0][24:0] head_tag;
   logic [3:0]       lookup;
@@ -153,6 +156,7 @@ module tl1_addr_tag #(
     .rst              (rst_q),
     .quad_valid       (lines_valid),
     .line_address     (line_address),
+    .line_set         (line_set),
     .line_first       (line_first),
     .line_late        (line_late),
     .line_owner       (line_owner),
@@ -164,6 +168,7 @@ module tl1_addr_tag #(
     .bank_open        (bank_open),
     .release_quad     (release_quad),
     .head_valid       (head_valid),
+    .head             (head),
     .head_set         (head_set),
     .head_tag         (head_tag),
     .lookup           (lookup),
@@ -221,12 +226,14 @@ module tl1_addr_tag #(
     logic        compare_way;
     logic [24:0] compare_tag;
     logic        bar_here;
-    logic [1:0]  head_barred;
+    logic [3:0][1:0] line_barred;
     logic [1:0]  compare_barred;
 
     assign bar_here = bar_valid & (bar_slot[8:7] == 2'(b));
-    assign head_barred[0] = bar_here & (bar_slot[6:1] == head_set[b]) & ~bar_slot[0];
-    assign head_barred[1] = bar_here & (bar_slot[6:1] == head_set[b]) & bar_slot[0];
+    for (genvar p = 0; p < 4; p++) begin : g_line
+      assign line_barred[p][0] = bar_here & (bar_slot[6:1] == line_set[4*b + p]) & ~bar_slot[0];
+      assign line_barred[p][1] = bar_here & (bar_slot[6:1] == line_set[4*b + p]) & bar_slot[0];
+    end
     assign compare_barred[0] = bar_here & (bar_slot[6:1] == compare_set) & ~bar_slot[0];
     assign compare_barred[1] = bar_here & (bar_slot[6:1] == compare_set) & bar_slot[0];
     assign bank_open[b] = port_free & room;
@@ -262,9 +269,10 @@ module tl1_addr_tag #(
     tl1_miss_table u_miss_table (
       .clk              (clk),
       .rst              (rst_q),
-      .head_set         (head_set[b]),
+      .line_set         (line_set[4*b +: 4]),
+      .line_barred      (line_barred),
+      .head             (head[b]),
       .head_tag         (head_tag[b]),
-      .head_barred      (head_barred),
       .room             (room),
       .compare_valid    (compare_valid[b]),
       .compare_set      (compare_set),

@@ -1,7 +1,7 @@
 // Line merge: distinct lines of a quad by tag bank and distinct words by data bank.
 module tl1_line_merge (
   input  logic [15:0]             line_valid,      // 4 * tag bank + pixel
-  input  logic [15:0][30:0]       line_address,
+  input  logic [15:0][5:0]        line_set,
   input  logic [23:0]             line_equal,      // 6 * tag bank + pixel pair
   input  logic [15:0][3:0]        word_found,      // data bank, pixel
   input  logic [15:0][3:0][1:0]   word_bank,
@@ -55,9 +55,7 @@ module tl1_line_merge (
   for (genvar b = 0; b < 4; b++) begin : g_pass
     logic [3:0][5:0] set;
 
-    for (genvar p = 0; p < 4; p++) begin : g_set
-      assign set[p] = line_address[4*b + p][5:0] ^ line_address[4*b + p][11:6];
-    end
+    assign set = line_set[4*b +: 4];
 
     assign line_late[4*b] = 1'b0;
     assign line_late[4*b + 1] = 1'b0;

@@ -6,6 +6,7 @@ module tl1_lookup_dispatch #(
   input  logic                    rst,
   input  logic                    quad_valid,       // stage 2 holds a quad
   input  logic [15:0][30:0]       line_address,     // 4 * tag bank + pixel
+  input  logic [15:0][5:0]        line_set,
   input  logic [15:0]             line_first,
   input  logic [15:0]             line_late,
   input  logic [3:0][3:0][1:0]    line_owner,       // tag bank, pixel
@@ -17,6 +18,7 @@ module tl1_lookup_dispatch #(
   input  logic [3:0]              bank_open,        // the tag bank can take its head line
   output logic                    release_quad,
   output logic [3:0]              head_valid,
+  output logic [3:0][3:0]         head,             // tag bank, pixel
   output logic [3:0][5:0]         head_set,
   output logic [3:0][24:0]        head_tag,
   output logic [3:0]              lookup,           // head line looked up at this edge
@@ -117,36 +119,37 @@ module tl1_lookup_dispatch #(
   // Second-pass lines stand aside until every first-pass line of the quad has been looked up.
   logic [15:0]           line_done;
   logic [15:0]           line_left;
+  logic [15:0]           first_left;
   logic                  first_pass_left;
-  logic [15:0]           line_next;
-  logic [3:0][3:0]       head;
   logic [3:0][15:0]      head_banks;
-  logic [3:0]            head_late;
   logic [3:0]            crowded;      // more than one line left in the tag bank
 
   assign line_left = line_first & ~line_done;
-  assign first_pass_left = |(line_left & ~line_late);
-  assign line_next = first_pass_left ? line_left & ~line_late : line_left;
+  assign first_left = line_left & ~line_late;
+  assign first_pass_left = |first_left;
 
+  // Both candidates for the head are found while the pass is decided, which then selects one.
   for (genvar b = 0; b < 4; b++) begin : g_head
     logic [3:0] left;
-    logic [3:0] next;
+    logic [3:0] first;
+    logic [3:0] head_first;
+    logic [3:0] head_any;
 
     assign left = line_left[4*b +: 4];
-    assign next = line_next[4*b +: 4];
-    assign head[b] = next & (~next + 4'd1);
-    assign head_valid[b] = quad_valid & (|next);
+    assign first = first_left[4*b +: 4];
+    assign head_first = first & (~first + 4'd1);
+    assign head_any = left & (~left + 4'd1);
+    assign head[b] = first_pass_left ? head_first : head_any;
+    assign head_valid[b] = quad_valid & (first_pass_left ? |first : |left);
     assign crowded[b] = (left & (left - 4'd1)) != 4'd0;
 
     always_comb begin
       head_set[b] = '0;
       head_tag[b] = '0;
-      head_late[b] = 1'b0;
       for (int p = 0; p < 4; p++) begin
         if (head[b][p]) begin
-          head_set[b] = line_address[4*b + p][5:0] ^ line_address[4*b + p][11:6];
+          head_set[b] = line_set[4*b + p];
           head_tag[b] = line_address[4*b + p][30:6];
-          head_late[b] = line_late[4*b + p];
         end
       end
     end
@@ -160,9 +163,15 @@ module tl1_lookup_dispatch #(
   logic            finish;
 
   // A second-pass line also waits for the requests of the last first-pass lookups to leave.
-  logic [3:0] lookup_q;
+  // That wait is found for every line ahead of the head choice, which then selects it.
+  logic [3:0]  lookup_q;
+  logic [15:0] line_allowed;
 
-  assign ready = {4{active}} & head_valid & bank_open & ~(head_late & {4{|lookup_q}});
+  assign line_allowed = ~(line_late & {16{|lookup_q}});
+
+  for (genvar b = 0; b < 4; b++) begin : g_ready
+    assign ready[b] = active & bank_open[b] & |(head[b] & line_allowed[4*b +: 4]);
+  end
 
   assign overlap[0] = |(head_banks[0] & head_banks[1]);
   assign overlap[1] = |(head_banks[0] & head_banks[2]);
@@ -183,7 +192,7 @@ module tl1_lookup_dispatch #(
 
   for (genvar b = 0; b < 4; b++) begin : g_pick
     assign line_pick[4*b +: 4] = lookup[b] ? head[b] : 4'd0;
-    assign bank_done[b] = (line_left[4*b +: 4] == 4'd0) | (ready[b] & ((line_left[4*b +: 4] & ~head[b]) == 4'd0));
+    assign bank_done[b] = (line_left[4*b +: 4] == 4'd0) | (ready[b] & ~crowded[b]);
   end
 
   assign finish = active & (&bank_done) & ~|overlap;
@@ -227,6 +236,32 @@ module tl1_lookup_dispatch #(
   logic [3:0][15:0][15:0] head_taps;
   logic [3:0][15:0][1:0]  head_lane;
 
+  // The data banks of each line are found from the stage 2 registers alone, so that the head
+  // choice only selects them on its way to the overlap of heads.
+  logic [3:0][3:0][15:0] line_banks;   // tag bank, pixel, data bank
+
+  for (genvar b = 0; b < 4; b++) begin : g_line_bank
+    for (genvar p = 0; p < 4; p++) begin : g_line
+      for (genvar d = 0; d < 16; d++) begin : g_data
+        logic [3:0] owned;
+
+        for (genvar q = 0; q < 4; q++) begin : g_pixel
+          assign owned[q] = word_first[d][q] & (word_bank[d][q] == 2'(b)) & (line_owner[b][q] == 2'(p));
+        end
+
+        assign line_banks[b][p][d] = |owned;
+      end
+    end
+
+    always_comb begin
+      head_banks[b] = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (head[b][p])
+          head_banks[b] = head_banks[b] | line_banks[b][p];
+      end
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_head_word
     logic [3:0] in_head;
 
@@ -240,8 +275,6 @@ module tl1_lookup_dispatch #(
       for (genvar p = 0; p < 4; p++) begin : g_pixel
         assign chosen[p] = word_first[d][p] & (word_bank[d][p] == 2'(b)) & in_head[p];
       end
-
-      assign head_banks[b][d] = |chosen;
 
       always_comb begin
         head_taps[b][d] = '0;

@@ -2,9 +2,10 @@
 module tl1_miss_table (
   input  logic             clk,
   input  logic             rst,
-  input  logic [5:0]       head_set,          // stage 3 head line of the bank
+  input  logic [3:0][5:0]  line_set,          // stage 3 lines of the bank, by pixel
+  input  logic [3:0][1:0]  line_barred,       // ways of the line's set whose fill has not drained
+  input  logic [3:0]       head,              // head line of the bank
   input  logic [24:0]      head_tag,
-  input  logic [1:0]       head_barred,       // ways of the head set whose fill has not drained
   output logic             room,              // the head line may be looked up
   input  logic             compare_valid,
   input  logic [5:0]       compare_set,
@@ -30,34 +31,54 @@ module tl1_miss_table (
   // STAGE 3 ROOM
   // The lookup in the compare may still allocate a way and an entry, so it counts as taken.
   // A head line that is the line in the compare, or a pending line, will hit and needs neither.
-  logic [1:0] head_used;
-  logic [1:0] head_free;
-  logic [3:0] head_pending;
-  logic       head_known;
-  logic       same_set;
-  logic       one_entry;
-  logic       two_entries;
+  // The set terms are found for every line ahead of the head choice, so that only the tag
+  // compares wait for the head.
+  logic            one_entry;
+  logic            two_entries;
+  logic [3:0]      line_same_set;
+  logic [3:0]      line_free_room;
+  logic [3:0][3:0] line_held;    // pixel, entry: the entry holds a line of the pixel's set
 
-  for (genvar w = 0; w < 2; w++) begin : g_head
-    logic [3:0] uses;
-
-    for (genvar e = 0; e < 4; e++) begin : g_entry
-      assign uses[e] = entry_valid[e] & (entry_slot[e] == {head_set, 1'(w)});
-    end
-
-    assign head_used[w] = |uses;
-  end
-
-  for (genvar e = 0; e < 4; e++) begin : g_pending
-    assign head_pending[e] = entry_valid[e] & (entry_slot[e][6:1] == head_set) & (entry_tag[e] == head_tag);
-  end
-
-  assign head_known = (same_set & (compare_tag == head_tag)) | (|head_pending);
-  assign head_free = ~head_used & ~head_barred;
-  assign same_set = compare_valid & (compare_set == head_set);
   assign one_entry = ~&entry_valid;
   assign two_entries = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2]) + 3'(entry_valid[3]) <= 3'd2;
-  assign room = head_known | ((compare_valid ? two_entries : one_entry) & (same_set ? &head_free : |head_free));
+
+  for (genvar p = 0; p < 4; p++) begin : g_line
+    logic [1:0] line_used;
+    logic [1:0] line_free;
+
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      assign line_held[p][e] = entry_valid[e] & (entry_slot[e][6:1] == line_set[p]);
+    end
+
+    for (genvar w = 0; w < 2; w++) begin : g_way
+      logic [3:0] uses;
+
+      for (genvar e = 0; e < 4; e++) begin : g_entry
+        assign uses[e] = line_held[p][e] & (entry_slot[e][0] == 1'(w));
+      end
+
+      assign line_used[w] = |uses;
+    end
+
+    assign line_same_set[p] = compare_valid & (compare_set == line_set[p]);
+    assign line_free = ~line_used & ~line_barred[p];
+    assign line_free_room[p] = (compare_valid ? two_entries : one_entry) & (line_same_set[p] ? &line_free : |line_free);
+  end
+
+  logic       head_same_set;
+  logic [3:0] head_held;
+  logic [3:0] head_pending;
+  logic       head_known;
+
+  assign head_same_set = |(head & line_same_set);
+
+  for (genvar e = 0; e < 4; e++) begin : g_pending
+    assign head_held[e] = |(head & {line_held[3][e], line_held[2][e], line_held[1][e], line_held[0][e]});
+    assign head_pending[e] = head_held[e] & (entry_tag[e] == head_tag);
+  end
+
+  assign head_known = (head_same_set & (compare_tag == head_tag)) | (|head_pending);
+  assign room = head_known | (|(head & line_free_room));
 
   // WAIT FLAG
   logic [1:0] compare_pending;

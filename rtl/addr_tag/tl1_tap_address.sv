@@ -14,6 +14,7 @@ module tl1_tap_address (
   output logic               occupied_next,
   output logic               lines_valid,
   output logic [15:0][30:0]  line_address,    // 4 * tag bank + pixel, line address bits 32:2
+  output logic [15:0][5:0]   line_set,
   output logic [15:0]        line_first,
   output logic [15:0]        line_late,
   output logic [3:0][3:0][1:0] line_owner,    // tag bank, pixel
@@ -165,6 +166,7 @@ module tl1_tap_address (
   // STAGE 2: LINE ADDRESSES AND WORDS
   logic [15:0]        next_line_valid;
   logic [15:0][30:0]  next_line_address;
+  logic [15:0][5:0]   next_line_set;
   logic [23:0]        next_line_equal;
   logic [15:0][1:0]   next_tap_bank;
   logic [15:0][3:0]   next_tap_word;
@@ -206,6 +208,7 @@ module tl1_tap_address (
       assign column_ok = (s1_column_odd[p][0] == b[0]) | (s1_column_odd[p][1] == b[0]);
       assign next_line_valid[4*b + p] = row_ok & column_ok;
       assign next_line_address[4*b + p] = row_sum[row_pick] + row_carry[row_pick] + {18'd0, s1_column_group[p][column_pick]};
+      assign next_line_set[4*b + p] = next_line_address[4*b + p][5:0] ^ next_line_address[4*b + p][11:6];
     end
 
     for (genvar t = 0; t < 4; t++) begin : g_tap
@@ -254,7 +257,7 @@ module tl1_tap_address (
 
   tl1_line_merge u_line_merge (
     .line_valid   (next_line_valid),
-    .line_address (next_line_address),
+    .line_set     (next_line_set),
     .line_equal   (next_line_equal),
     .word_found   (next_word_found),
     .word_bank    (next_word_bank),
@@ -268,6 +271,7 @@ module tl1_tap_address (
   always_ff @(posedge clk) begin
     if (s1_move) begin
       line_address <= next_line_address;
+      line_set <= next_line_set;
       line_first <= next_line_first;
       line_late <= next_line_late;
       line_owner <= next_line_owner;
