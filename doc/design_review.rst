@@ -11,9 +11,11 @@ partitions and their boundaries*.
 The model runs are those of *Trnava-TL1 miss handling: protocol and model check*. Both models
 pass as documented, and every run with a rule removed (``mut_*``, ``messages_r5``) finds its
 counterexample. The bench runs and the cases TL1-MISS-a to TL1-MISS-stale are those of
-*Trnava-TL1 verification plan*. The testbench is being brought up on the RTL, and none of its
-runs has passed yet. Layout figures come from the run records named in the table. Checks marked
-as not yet run have not reached their stage of the flow.
+*Trnava-TL1 verification plan*. In the sign-off command's bench check on the RTL, eleven of the
+twelve runs pass. The ``layout`` run checks every texel correctly but fails its data-bank
+conflict throughput figures, a miss listed in the sign-off pending list. Layout figures come
+from the run records named in the table. Checks marked as not yet run have not reached their
+stage of the flow.
 
 A later change to the architecture is reviewed in the same way and added here.
 
@@ -48,8 +50,9 @@ A later change to the architecture is reviewed in the same way and added here.
      - The address/tag partition marks each quad's last requests. The collector takes a quad
        only when the marker has had two edges to reach the banks and no quadrant reports an
        unserved entry of the quad, and then collects it lane by lane.
-     - Model runs ``mut_e1`` and ``mut_e2`` fail without the rule. Bench runs ``layout`` (two and
-       four words in one data bank) and ``miss_cases`` (TL1-MISS-e), not yet passed.
+     - Model runs ``mut_e1`` and ``mut_e2`` fail without the rule. Bench run ``miss_cases``
+       (TL1-MISS-e) passes. Bench run ``layout`` (two and four words in one data bank) returns
+       every texel correctly and fails only its throughput figures.
    * - R3
      - A 64-bit texture of pitch 64 with pixels at (0, 0), (8, 8), (16, 16) and (24, 24) puts
        four lines into one set. The first two lines take both ways, busy-stamped with the
@@ -60,8 +63,8 @@ A later change to the architecture is reviewed in the same way and added here.
        protected by the banks' fill word buffers. Lookups never run ahead of dispatch, and a
        quad with more lines in a set than ways is looked up in two passes.
      - Model runs ``pipeline_nq2`` and ``pipeline_nq3``, whose quads include three lines in one
-       set, pass. Bench runs ``layout`` (four lines of one set) and ``miss_cases`` (TL1-MISS-a and
-       -b), not yet passed.
+       set, pass. Bench run ``miss_cases`` (TL1-MISS-a and -b) passes, and
+       bench run ``layout`` (four lines of one set) returns every texel correctly.
    * - R4
      - With root gating enabled on an idle block, a core reset never clocks the gated queues,
        the 64-cycle tag clear runs with nothing to wake the gates, and an APB counter read
@@ -82,7 +85,7 @@ A later change to the architecture is reviewed in the same way and added here.
        flagged.
      - Model run ``messages_r5`` shows the case when the rule is broken, and ``messages`` passes
        with it. Bench runs ``resets`` (core reset with misses outstanding), ``apb`` (stale fills)
-       and ``miss_cases`` (TL1-MISS-stale), not yet passed.
+       and ``miss_cases`` (TL1-MISS-stale) pass.
    * - R6
      - 32 queue entries of 96 bits and 1,024 output flops are 4,096 scan flops (1,493 um2), and
        a 32-source gather of 1,024 bits is about 15,360 cells (2,354 um2). With 5,617 um2 of
@@ -112,7 +115,8 @@ A later change to the architecture is reviewed in the same way and added here.
      - The word is ``{x[2], y[1:0], x[1]}`` and the half is ``x[0]``. Line columns use
        ``x >> 3`` for 32-bit texels.
      - The reference model's unit tests pass, including texel (4, 0) of a 32-bit texture in word 8.
-       Bench run ``layout`` with the model's vectors, not yet passed.
+       Bench run ``layout`` returns every texel of the model's vectors correctly and fails only
+       its conflict throughput figures.
    * - R9
      - The ``fakeram7_64x28`` has one port, and every lookup reads both ways every cycle. An
        allocation, a pending clear or the initialization has no port cycle, and a deferred
@@ -121,7 +125,7 @@ A later change to the architecture is reviewed in the same way and added here.
      - Every tag write takes one port cycle of its tag bank and stalls that bank's lookup. A
        lookup compares its set with the writes not yet in the SRAM.
      - Model runs ``pipeline_nq2`` and ``pipeline_nq3``, which hold the tag port and its bypass,
-       pass. Bench run ``misses``, not yet passed.
+       pass. Bench run ``misses`` passes.
    * - R10
      - A tag-bank conflict found in cycle 3 reaches the top in cycle 4 and drops a registered
        ready in cycle 5. Quads accepted in between compete for one register, and two are
@@ -129,8 +133,8 @@ A later change to the architecture is reviewed in the same way and added here.
      - medium
      - Quad in enters a four-entry queue in the top, and ``quad_in_ready`` comes from its free
        count.
-     - Bench runs ``random`` (seeds 1 and 2, random gaps in ``quad_in_valid``) and ``layout``
-       (conflict streams), not yet passed.
+     - Bench runs ``random`` (seeds 1 and 2, random gaps in ``quad_in_valid``) pass, and
+       ``layout`` (conflict streams) returns every texel correctly.
    * - R11
      - The collect command leaves 1,000 - 350 - 30 = 620 ps inside the quadrant, against about
        645 ps at SS for the compares, the select fan-out and a 32-input AND-OR, before wires
@@ -159,8 +163,8 @@ A later change to the architecture is reviewed in the same way and added here.
        10 cycles.
      - Synthesis met the stage 1 product at high effort (run record First synthesis), and the
        placed partition's limit is stage 3, not stage 1 (run record Address/tag, placement
-       density). Flat timing not yet run. Latency assertion of bench run ``workload``, not yet
-       passed.
+       density). Flat timing not yet run. The latency assertion of bench run ``workload``
+       passes.
    * - S1
      - Quad 0 still reads line A in slot s when quad 1's miss on line B takes slot s as its
        victim. Quad 1's entry waits for B's fill. The conflict pick reads slot s for quad 0 and
@@ -169,7 +173,7 @@ A later change to the architecture is reviewed in the same way and added here.
      - The pick grants only entries that are valid, not waiting, not served and on the picked
        slot (*Trnava-TL1 partitions and their boundaries*, Bank rules).
      - Model run ``mut_a`` (queue depth two, two quads) fails without the rule, and
-       ``pipeline_nq2`` passes with it. Bench run ``miss_cases`` (TL1-MISS-a), not yet passed.
+       ``pipeline_nq2`` passes with it. Bench run ``miss_cases`` (TL1-MISS-a) passes.
    * - S2
      - Line B's fill into slot s is accepted, but one bank holds its word behind an old reader.
        Slot s is then chosen again as the victim for line C, and a request for C waits on
@@ -180,7 +184,7 @@ A later change to the architecture is reviewed in the same way and added here.
        (``fill_drained``).
      - Model runs ``mut_b`` and ``mut_b_nq3`` (three quads, queue depth two) fail without the rule,
        and ``pipeline_nq3`` passes with it. Bench run ``miss_cases`` (TL1-MISS-b with two and three
-       quads), not yet passed.
+       quads) passes.
    * - S3
      - A fill clears its miss entry, and a request that leaves after the clear carries no wait
        flag. If the fill's word reaches that bank's buffer later, or an earlier fill's word
@@ -200,7 +204,7 @@ A later change to the architecture is reviewed in the same way and added here.
      - ``quad_in_ready`` is held low from the cycle in which the core receives the command
        until the clear ends. Quads accepted earlier finish with the old contents (interface
        specification, Invalidate).
-     - Bench run ``invalidate`` (command in a continuous hit stream), not yet passed.
+     - Bench run ``invalidate`` (command in a continuous hit stream) passes.
    * - S5
      - The reset length was derived from the core's pipeline alone, a few ``clk`` cycles. Such
        a pulse can fall between two ``pclk`` edges. The core's side of a counter read is
