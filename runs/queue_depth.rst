@@ -10,9 +10,8 @@ Lower bound
 
 An entry is held from the credit reservation in stage 3 (edge n+3) until the credit returns
 after its quad's last lane is collected (edge n+8 at the soonest), so a conflict-free stream at
-one quad a cycle needs about six or seven entries a bank, and the specification puts the bound at
-7. Both 7
-and 8 give ``FIGURE quads_per_cycle 1.000`` in the ``workload`` run.
+one quad a cycle needs about six or seven entries a bank, and the specification puts the bound
+at 7. Both 7 and 8 give ``FIGURE quads_per_cycle 1.000`` in the ``workload`` run.
 
 Cells
 -----
