@@ -221,8 +221,8 @@ cycles, ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` around the idle wind
 Results
 -------
 
-The last run of all twelve runs on the RTL, in Verilator and in the simulator, gave the same
-verdicts. Eleven runs pass. ``layout`` fails on two performance figures while every texel and
+The sign-off command's bench check (``signoff run --only bench``, Verilator) at commit b3e570b,
+run by ``make test``, and the project's simulator gave the same verdicts. Eleven runs pass. ``layout`` fails on two performance figures while every texel and
 counter in it is right:
 
 .. list-table::
