@@ -6,7 +6,7 @@ top's control outputs are known after reset, every scan chain of the placed quad
 and the share of SLVT cells stays within its budget. Each is a make target in
 ``checks/checks.mk``, runs in seconds and exits non-zero on a fault or when its input is
 missing. ``make -k own-checks`` runs all three. The simulator and its options are named in
-``tools/checks_tools.mk`` (see ``tools/README.rst``).
+``tools/checks_tools.mk`` (see the Tools note).
 
 .. list-table::
    :header-rows: 1

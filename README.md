@@ -20,17 +20,17 @@ Figures of the top rest on abstracts of the placed partitions and are estimates.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +54.5 ps, TNS 0 | runs/README.rst, commit 5177d3a | met at placement |
-| core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -90.6 ps | runs/addr_tag_timing.rst, commit 60c6ce1 | open |
-| core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +69.6 ps, TNS 0 | runs/top_timing.rst, commit 802c090 | met at placement, estimate |
+| core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +54.5 ps, TNS 0 | run table (Runs), commit 5177d3a | met at placement |
+| core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -64.6 ps, TNS -6,751 | run record Address/tag partition, placed timing, second round, commit b3e570b | open |
+| core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +69.6 ps, TNS 0 | run record Top, placed timing, run 10, commit 802c090 | met at placement, estimate |
 | throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, sign-off bench check at commit b3e570b | met on RTL |
 | hit latency | at most 12 cycles | 10 (asserted) | bench run `test=workload`, commit b3e570b | met on RTL |
 | data-bank conflict cost | one cycle per extra word (interface specification) | 88 and 252 cycles against 79 and 157 | bench run `test=layout` | open, listed in signoff/pending |
-| request queue depth | 4 to 12, one quad per cycle | 8 (7 would be nearer the planned size but halves conflict throughput) | runs/queue_depth.rst | chosen |
-| cells as placed | about 111,000 | 99,669 synthesized (4 x 14,353 + 24,881 + 17,376); about 125,000 placed with buffers (4 x 16,214 + 27,035 + 32,982) | runs/synthesis.rst, runs/own_checks.rst, placement trials | estimate |
+| request queue depth | 4 to 12, one quad per cycle | 8 (7 would be nearer the planned size but halves conflict throughput) | run record Queue depth | chosen |
+| cells as placed | about 111,000 | 99,669 synthesized (4 x 14,353 + 24,881 + 17,376); about 125,000 placed with buffers (4 x 16,214 + 27,035 + 32,982) | run records First synthesis and Own checks, placement trials | estimate |
 | SLVT share | at most 32% of cells | 0.0% (quadrant placed) | `make check-slvt` | met where placed |
 | utilization | quadrant 53%, address/tag 52% | 51.6%, 52% | `make check-floorplan-LEVEL` | near target |
-| miss handling model check | both models pass | pass, 2.6 million states | `make model`, doc/miss_handling.rst | closed |
+| miss handling model check | both models pass | pass, 2.6 million states | `make model`, Trnava-TL1 miss handling: protocol and model check | closed |
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | closed |
 | skew across the hierarchy | at most 100 ps | not measured | no clock tree yet | open |
 | idle standard-cell power | at most 15% of full load | not measured | no routed layout yet | open |
@@ -64,7 +64,7 @@ Other targets:
 
 The project needs the installed sign-off command `signoff`, the OpenROAD flow scripts with the
 ASAP7 platform (`FLOW_HOME`), Verilator and Python 3. Synthesis, layout, simulation and
-equivalence tools, their versions, and which runs each step are listed in `tools/README.rst`;
+equivalence tools, their versions, and which runs each step are listed in the Tools note in `tools/`;
 the rest of the project names them only through the variables of `tools/tools.mk`.
 
 ## Layout of the repository
