@@ -1,13 +1,3 @@
--- Trnava-TL1 miss handling, message model.
---
--- Agents: readers (lookups of one line each), the cache (one set of two ways,
--- slot = way), the memory side.  Messages: LOOKUP (reader to cache), DATA (cache
--- to reader), LINEREQ (cache to memory), FILL (memory to cache).  Every receive
--- handler states which states expect the message; any other arrival is an error.
--- Covered: line request, fill, pending, hit under miss (a hit and a pending hit
--- while a miss is outstanding), out-of-order fills, stale fill (slot not pending:
--- dropped), core reset (requests cancelled, their fills not sent).
-
 const
   NR : 3;                       -- readers
   STALE_IN_FLIGHT : 0;          -- 1: a stale fill may wait in the channel while its

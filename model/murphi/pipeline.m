@@ -1,14 +1,4 @@
--- Trnava-TL1 miss handling, cycle-by-cycle pipeline model.
---
--- One tag bank with one set and two ways (slot = way), two data banks, queue
--- depth two, NQ quads in flight, three line addresses (a scalarset).  One firing
--- of rule "clk" is one clock edge: it computes every register of the design from
--- the state of the cycle that ends at that edge.  The rules "quad", "mem" and
--- "stale" are the environment: they load the top's input registers between two
--- edges.  See doc/miss_handling.rst for the mapping to the documents.
---
--- run.sh rewrites the const lines below (NQ and the MUT_* / knob switches).
-
+-- run.sh rewrites these constants for its runs
 const
   NQ      : 3;   -- quads in flight (stage 3 reservation to collection)
   DEPTH   : 2;   -- bank queue depth

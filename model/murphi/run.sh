@@ -1,20 +1,12 @@
 #!/bin/bash
-# Model-check the Trnava-TL1 miss handling (doc/miss_handling.rst).
-#
-#   model/murphi/run.sh            all runs: both models, then every mutation
-#   model/murphi/run.sh quick      the two models as documented only
-#
-# Needs rumur (Debian package rumur) and gcc.  Builds and logs go to
-# build/murphi/.  A run "pass"es when the verifier finds no error; a mutation
-# run is expected to find its counterexample.  Exit status 1 if any run does
-# not give its expected result.
 set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../.." && pwd)
 OUT=$ROOT/build/murphi
 mkdir -p "$OUT"
 command -v rumur >/dev/null 2>&1 || { echo "run.sh: rumur missing (apt-get install -y rumur)" >&2; exit 2; }
-LIMIT=300          # seconds a run may take
+# A mutation run passes when it finds its counterexample. Each run is cut off after five minutes.
+LIMIT=300
 
 # name  model  expected  const-overrides (NAME=VALUE, comma separated)
 RUNS_QUICK="

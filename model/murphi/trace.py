@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Print a rumur error trace of pipeline.m one line per clock edge (compact)."""
 import re, sys
 
 def blocks(text):
