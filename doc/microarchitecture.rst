@@ -54,11 +54,10 @@ in cycle 1, the cycle between edges n and n+1.
      - stage 1: tap coordinates, line and group coordinates, first half of gy * pitch
    * - n+2
      - address/tag
-     - stage 2: line addresses, words, line merge
+     - stage 2: line addresses, words, line merge, per-bank word merge flags
    * - n+3
      - address/tag
-     - stage 3: tag-bank groups, per-bank word merge and lanes, credits reserved, tag SRAM
-       read
+     - stage 3: tag-bank groups, lanes and tap masks, credits reserved, tag SRAM read
    * - n+4
      - address/tag
      - stage 4: tag compare, slot, wait flag; ``req_*`` and ``done_*`` output registers

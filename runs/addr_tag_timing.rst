@@ -373,3 +373,238 @@ folder ``build/addr_tag_timing2/v6``.
        FLOW_NETLIST_tl1_addr_tag=$PWD/build/addr_tag_timing2/v6/synth/tl1_addr_tag.v
    tools/equiv.sh tl1_addr_tag build/addr_tag_timing2/v6/synth/tl1_addr_tag.v \
        build/addr_tag_timing2/v6/synth/hints build/addr_tag_timing2/v6/equiv clk "" rtl/addr_tag/*.sv
+
+Third round
+-----------
+
+A third round of RTL changes took the placed worst slack of the partition from -64.6 ps to
+-46.4 ps and the total negative slack from -6,751 ps to -2,590 ps, with 285 fewer cells. The
+word merge of stage 2 no longer limits the partition. No stage boundary moved. The hit latency,
+the throughput and every partition port are unchanged.
+
+Causes
+~~~~~~
+
+- The worst paths ran from the stage 1 products through the row add, the line address add and
+  a 31-bit line compare, which ended about 815 ps into the cycle. Each compare then drove the
+  word merge of all 16 data banks through one buffer with 17 loads, whose wires took most of
+  the remaining 190 ps.
+- The lines of row ``v + 1`` took one more carry-save step than those of row ``v``, to add
+  ``pitch``.
+- The wait flag of a hit selected the pending bit by ``compare_way``, which for a miss is the
+  victim. The flag therefore waited for the read of the LRU bits, although a hit names its way
+  from the match alone. That path was close to the clock before, and it missed by 76 ps to
+  100 ps in three of the placements of this round.
+
+Changes
+~~~~~~~
+
+- Stage 1 adds the pitch step of row ``v + 1`` to both column groups of each pixel
+  (``column_below``, 14 bits), or no step where the row does not cross a group row or wraps.
+  Lines of either row then take a single carry-save step before their carry-propagate add.
+  ``s1_pitch`` and ``s1_row_cross`` are gone, so the stage 1 registers grow by 95 flops.
+- The line compares use the low 26 bits of the line addresses. Every line of a quad is the
+  base plus an offset ``gy * pitch + gx``, which is below 2^26, so two lines whose addresses
+  agree in those bits are the same line. This removed about 280 cells.
+- Data banks 8 to 15 read a second copy of each line compare, so that each compare output
+  carries half of the word merge. The copy compares 27 bits, which gives the same result but
+  keeps synthesis from joining the two. The copies cost 66 cells.
+- The miss table takes the hit way from the tag bank (``compare_hit_way``) and selects the
+  pending bit of the wait flag by it. Under a hit this is the way that ``compare_way`` names,
+  so the flag is unchanged.
+
+Placement moved the worst paths by tens of picoseconds between versions that differ little,
+so each step was placed on its own. Each row below adds to the second-round RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - placed WNS (ps)
+     - worst endpoint
+   * - pitch step in stage 1
+     - -80.1
+     - ``word_first``
+   * - pitch step, 26-bit compares
+     - -101.3
+     - ``line_late``
+   * - 26-bit compares alone
+     - -123.1
+     - ``stage_mask``
+   * - pitch step, 26-bit compares, compare copies
+     - -100.4
+     - ``req_wait`` (``word_first`` at -46.9)
+   * - pitch step, 26-bit compares, hit way for the wait flag
+     - -154.2
+     - ``word_first``
+   * - all four changes
+     - -46.4
+     - ``stage_mask``
+
+With the compare copies the worst ``word_first`` endpoint was at -46.9 ps and -24.8 ps in the
+two placements. Without them it was at -77.4 ps to -154.2 ps in the three placements with the
+pitch step. ``req_wait`` missed by 77 ps to 100 ps in three of the four placements without the
+hit way, and was not among the 40 worst endpoints in either placement with it.
+
+Results
+~~~~~~~
+
+The figures were obtained as in the first round. The before column is the second-round RTL,
+synthesized and placed again with the current flow, which gave the second round's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - cells
+     - 25,574
+     - 25,289
+   * - flops
+     - 4,615
+     - 4,710
+   * - clock gates
+     - 413
+     - 424
+   * - synthesis estimate slack (ps)
+     - -1
+     - 2
+   * - synthesis ideal-clock WNS (ps)
+     - -178.8
+     - -215.9
+   * - synthesis ideal-clock TNS (ps)
+     - -42,908
+     - -48,730
+   * - placed utilization
+     - 53%
+     - 53%
+   * - placed WNS (ps)
+     - -64.6
+     - -46.4
+   * - placed TNS (ps)
+     - -6,751
+     - -2,590
+   * - placed WNS, functional mode (ps)
+     - -64.6
+     - -46.4
+
+The ideal-clock worst slack of synthesis is at the enables of the clock gates behind the tag
+clear in both versions. It counts wires by fan-out alone and has not followed the placed
+figures in this round.
+
+The worst slack of each group of endpoints was timed as in the second round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - stage
+     - before (ps)
+     - after (ps)
+   * - ``s1_product_low``, ``s1_product_high``
+     - 1
+     - -21.6
+     - -17.1
+   * - ``word_first``
+     - 2
+     - -72.8
+     - -25.4
+   * - ``word_same``
+     - 2
+     - -68.8
+     - -15.6
+   * - ``line_late``
+     - 2
+     - -54.9
+     - -48.4
+   * - ``line_first``
+     - 2
+     - -27.3
+     - 50.7
+   * - ``admitted``
+     - 3
+     - 15.3
+     - 25.0
+   * - ``ready`` (copy of ``quad_ready``)
+     - 3
+     - 12.0
+     - -23.3
+   * - ``line_done``
+     - 3
+     - 2.3
+     - -16.8
+   * - clock gate enables
+     - 3
+     - -14.6
+     - -20.3
+   * - ``stage_valid``
+     - 3
+     - -24.0
+     - -30.7
+   * - ``stage_mask``
+     - 3
+     - -24.1
+     - -46.2
+   * - ``req_wait``
+     - 4
+     - -0.2
+     - -17.5
+
+Worst placed endpoints after:
+
+.. code-block:: text
+
+   u_tap_address.line_late[7]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_R) u_dispatch.stage_mask[0]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  -46.38
+   u_tap_address.s1_base[0]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_L) u_tap_address.line_late[7]$_DFFE_PP_/D (SDFHx4_ASAP7_75t_L)  -40.91
+   u_tap_address.line_late[7]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R) u_dispatch.stage_valid[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  -38.51
+
+The placement ran to its end. The check of clock gate test enables found all 424 clock gates
+with their test enable on ``scan_en``.
+
+What limits it now
+~~~~~~~~~~~~~~~~~~
+
+Stage 3 limits the partition again. The worst path starts at ``line_late`` and runs through
+the pass decision and the head choice, the lookup chain and the selection of the tap masks into
+``stage_mask``, and its last gate takes about 100 ps to drive a long wire. No stage 3 logic changed in this
+round, and its paths moved from -24 ps to -46 ps with the placement. In stage 2, ``line_late``
+is the last group that misses. Its path runs through the set of each line, taken from the low
+12 bits of the line address adds, and the set compares, with two long wires of about 100 ps
+each.
+
+Further steps that we expect to pay:
+
+- Keep a registered copy of the release terms for the stage 1 and stage 2 clock gates, as named
+  in the second round.
+- Find the set of each line from the carry-save row start and the column group in stage 2
+  without the full line address add, or compare sets in carry-save form, which takes the
+  carry-propagate add off ``line_late``.
+
+Checks
+~~~~~~
+
+- The equivalence check proved the new netlist equal to the new RTL.
+- The new and the second-round partition RTL were simulated side by side as in the first
+  round. Six seeds of 200,000 cycles each gave no difference, with about 7,000 quads, 96,000
+  requests and 38,000 misses per seed. The check was seen to fail when a wrapped row took the
+  pitch step (199,226 differing cycles with seed 1). Hits on pending lines were rare in this
+  comparison (up to four per seed), so the wait flag change rests on the substitution above
+  and on the top-level tests.
+- The top-level testbench was built in Verilator on the whole RTL with the new partition and run
+  at a 1 ns period. ``workload``, ``misses``, ``random`` (seed 2), ``invalidate`` and
+  ``miss_cases`` passed. ``layout`` failed only on its two data-bank conflict figures, which are
+  the same as before (88 cycles for 79 expected, 252 for 157).
+
+Commands
+~~~~~~~~
+
+Synthesis, placement and the equivalence check were run as in the first round, in the scratch
+folder ``build/addr_tag_timing3/v5``.
+
+.. code-block:: sh
+
+   make place-tl1_addr_tag FLOW_WORK_tl1_addr_tag=$PWD/build/addr_tag_timing3/v5/flow \
+       FLOW_NETLIST_tl1_addr_tag=$PWD/build/addr_tag_timing3/v5/synth/tl1_addr_tag.v
+   tools/equiv.sh tl1_addr_tag build/addr_tag_timing3/v5/synth/tl1_addr_tag.v \
+       build/addr_tag_timing3/v5/synth/hints build/addr_tag_timing3/v5/equiv clk "" rtl/addr_tag/*.sv

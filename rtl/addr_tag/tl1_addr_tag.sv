@@ -224,6 +224,7 @@ module tl1_addr_tag #(
     logic [24:0] fill_tag;
     logic [5:0]  compare_set;
     logic        compare_way;
+    logic        compare_hit_way;
     logic [24:0] compare_tag;
     logic        bar_here;
     logic [3:0][1:0] line_barred;
@@ -262,6 +263,7 @@ module tl1_addr_tag #(
       .compare_pending (compare_pending[b]),
       .compare_miss    (compare_miss[b]),
       .compare_way     (compare_way),
+      .compare_hit_way (compare_hit_way),
       .compare_tag     (compare_tag),
       .compare_slot    (result_slot[b])
     );
@@ -278,6 +280,7 @@ module tl1_addr_tag #(
       .compare_set      (compare_set),
       .compare_hit      (compare_hit[b]),
       .compare_way      (compare_way),
+      .compare_hit_way  (compare_hit_way),
       .compare_miss     (compare_miss[b]),
       .compare_tag      (compare_tag),
       .wait_flag        (result_wait[b]),

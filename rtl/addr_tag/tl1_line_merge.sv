@@ -3,6 +3,7 @@ module tl1_line_merge (
   input  logic [15:0]             line_valid,      // 4 * tag bank + pixel
   input  logic [15:0][5:0]        line_set,
   input  logic [23:0]             line_equal,      // 6 * tag bank + pixel pair
+  input  logic [23:0]             line_equal_copy, // the same, for data banks 8 to 15
   input  logic [15:0][3:0]        word_found,      // data bank, pixel
   input  logic [15:0][3:0][1:0]   word_bank,
   output logic [15:0]             line_first,      // 4 * tag bank + pixel
@@ -22,16 +23,20 @@ module tl1_line_merge (
 
   // LINES
   logic [3:0][3:0][3:0] same_line;   // tag bank, pixel, pixel
+  logic [3:0][3:0][3:0] same_line_copy;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar q = 0; q < 4; q++) begin : g_first
       for (genvar p = 0; p < 4; p++) begin : g_second
         if (q == p) begin : g_self
           assign same_line[b][q][p] = line_valid[4*b + p];
+          assign same_line_copy[b][q][p] = line_valid[4*b + p];
         end else if (q < p) begin : g_below
           assign same_line[b][q][p] = line_equal[6*b + pair_index(q, p)];
+          assign same_line_copy[b][q][p] = line_equal_copy[6*b + pair_index(q, p)];
         end else begin : g_above
           assign same_line[b][q][p] = line_equal[6*b + pair_index(p, q)];
+          assign same_line_copy[b][q][p] = line_equal_copy[6*b + pair_index(p, q)];
         end
       end
     end
@@ -75,7 +80,7 @@ module tl1_line_merge (
     for (genvar q = 0; q < 4; q++) begin : g_first
       for (genvar p = 0; p < 4; p++) begin : g_second
         assign same_word[q][p] = word_found[d][q] & word_found[d][p] & (word_bank[d][q] == word_bank[d][p])
-                                 & same_line[word_bank[d][p]][q][p];
+                                 & (d < 8 ? same_line[word_bank[d][p]][q][p] : same_line_copy[word_bank[d][p]][q][p]);
       end
     end
 

@@ -11,6 +11,7 @@ module tl1_miss_table (
   input  logic [5:0]       compare_set,
   input  logic             compare_hit,
   input  logic             compare_way,
+  input  logic             compare_hit_way,
   input  logic             compare_miss,
   input  logic [24:0]      compare_tag,
   output logic             wait_flag,
@@ -93,7 +94,8 @@ module tl1_miss_table (
     assign compare_pending[w] = |holds;
   end
 
-  assign wait_flag = compare_miss | (compare_hit & compare_pending[compare_way]);
+  // A hit names its way without the LRU read, which the victim of a miss waits for.
+  assign wait_flag = compare_miss | (compare_hit & compare_pending[compare_hit_way]);
 
   // FILL LOOKUP
   logic [3:0] fill_match;

@@ -22,6 +22,7 @@ module tl1_tag_bank #(
   output logic        compare_pending,
   output logic        compare_miss,
   output logic        compare_way,
+  output logic        compare_hit_way,
   output logic [24:0] compare_tag,
   output logic [8:0]  compare_slot
 );
@@ -134,6 +135,7 @@ module tl1_tag_bank #(
   assign victim = &free_way ? lru[compare_set] : free_way[1];
   assign compare_miss = compare_valid & ~compare_hit;
   assign compare_way = compare_hit ? hit_way : victim;
+  assign compare_hit_way = hit_way;
   assign compare_slot = {BANK, compare_set, compare_way};
 
   logic [1:0] remaining;   // queue after the head is written, as a thermometer

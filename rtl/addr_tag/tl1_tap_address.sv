@@ -104,6 +104,7 @@ module tl1_tap_address (
 
   // STAGE 1: TAP, LINE AND GROUP COORDINATES
   logic [3:0][1:0][12:0] column_group;   // gx of u and u + 1
+  logic [3:0][1:0][13:0] column_below;   // gx plus the pitch step of row v + 1
   logic [3:0][1:0]       column_odd;     // lx[0]
   logic [3:0][1:0][2:0]  column_low;     // x[2:0]
   logic [3:0][1:0][2:0]  row_low;        // y[2:0] of v and v + 1
@@ -133,32 +134,36 @@ module tl1_tap_address (
     assign product_high[p] = {6'd0, v[15:3]} * {13'd0, source_pitch[12:7]};
     assign row_cross[p] = &v[2:0];
     assign row_wrap[p] = &v;
+
+    // The row step of v + 1 joins the column group here, so that lines of either row take one
+    // carry-save step in stage 2. A wrapped row starts at the base and takes no step.
+    for (genvar c = 0; c < 2; c++) begin : g_column
+      assign column_below[p][c] = {1'b0, column_group[p][c]} + ((row_cross[p] & ~row_wrap[p]) ? {1'b0, source_pitch} : 14'd0);
+    end
   end
 
   logic [3:0][1:0][12:0] s1_column_group;
+  logic [3:0][1:0][13:0] s1_column_below;
   logic [3:0][1:0]       s1_column_odd;
   logic [3:0][1:0][2:0]  s1_column_low;
   logic [3:0][1:0][2:0]  s1_row_low;
   logic [3:0][19:0]      s1_product_low;
   logic [3:0][18:0]      s1_product_high;
-  logic [3:0]            s1_row_cross;
   logic [3:0]            s1_row_wrap;
   logic [30:0]           s1_base;
-  logic [12:0]           s1_pitch;
   logic                  s1_format;
 
   always_ff @(posedge clk) begin
     if (s1_load) begin
       s1_column_group <= column_group;
+      s1_column_below <= column_below;
       s1_column_odd <= column_odd;
       s1_column_low <= column_low;
       s1_row_low <= row_low;
       s1_product_low <= product_low;
       s1_product_high <= product_high;
-      s1_row_cross <= row_cross;
       s1_row_wrap <= row_wrap;
       s1_base <= source_base;
-      s1_pitch <= source_pitch;
       s1_format <= source_format;
     end
   end
@@ -168,6 +173,7 @@ module tl1_tap_address (
   logic [15:0][30:0]  next_line_address;
   logic [15:0][5:0]   next_line_set;
   logic [23:0]        next_line_equal;
+  logic [23:0]        next_line_equal_copy;   // for data banks 8 to 15
   logic [15:0][1:0]   next_tap_bank;
   logic [15:0][3:0]   next_tap_word;
   logic [15:0][3:0]   next_word_found;
@@ -176,25 +182,28 @@ module tl1_tap_address (
   for (genvar p = 0; p < 4; p++) begin : g_stage2
     logic [30:0] low_part;
     logic [30:0] high_part;
-    logic [30:0] row_step;
     logic [29:0] top_majority;
-    logic [29:0] next_majority;
-    logic [1:0][30:0] row_sum;     // rows v and v + 1 in carry-save form, with row_carry
-    logic [1:0][30:0] row_carry;
+    logic [30:0] row_sum;        // row v in carry-save form, with row_carry
+    logic [30:0] row_carry;
+    logic [1:0][30:0] start_sum;   // rows v and v + 1, before the column group
+    logic [1:0][30:0] start_carry;
+    logic [1:0][1:0][13:0] column_part;   // row, column
 
     // Each row start stays in carry-save form, so that every line address takes a single
     // carry-propagate add with its column group.
     assign low_part = {11'd0, s1_product_low[p]};
     assign high_part = {5'd0, s1_product_high[p], 7'd0};
-    assign row_step = s1_row_cross[p] ? {18'd0, s1_pitch} : 31'd0;
     assign top_majority = (s1_base[29:0] & low_part[29:0]) | (s1_base[29:0] & high_part[29:0])
                         | (low_part[29:0] & high_part[29:0]);
-    assign row_sum[0] = s1_base ^ low_part ^ high_part;
-    assign row_carry[0] = {top_majority, 1'b0};
-    assign next_majority = (row_sum[0][29:0] & row_carry[0][29:0]) | (row_sum[0][29:0] & row_step[29:0])
-                         | (row_carry[0][29:0] & row_step[29:0]);
-    assign row_sum[1] = s1_row_wrap[p] ? s1_base : row_sum[0] ^ row_carry[0] ^ row_step;
-    assign row_carry[1] = s1_row_wrap[p] ? 31'd0 : {next_majority, 1'b0};
+    assign row_sum = s1_base ^ low_part ^ high_part;
+    assign row_carry = {top_majority, 1'b0};
+    assign start_sum[0] = row_sum;
+    assign start_carry[0] = row_carry;
+    assign start_sum[1] = s1_row_wrap[p] ? s1_base : row_sum;
+    assign start_carry[1] = s1_row_wrap[p] ? 31'd0 : row_carry;
+    assign column_part[0][0] = {1'b0, s1_column_group[p][0]};
+    assign column_part[0][1] = {1'b0, s1_column_group[p][1]};
+    assign column_part[1] = s1_column_below[p];
 
     for (genvar b = 0; b < 4; b++) begin : g_line
       logic row_pick;
@@ -207,7 +216,7 @@ module tl1_tap_address (
       assign row_ok = (s1_row_low[p][0][2] == b[1]) | (s1_row_low[p][1][2] == b[1]);
       assign column_ok = (s1_column_odd[p][0] == b[0]) | (s1_column_odd[p][1] == b[0]);
       assign next_line_valid[4*b + p] = row_ok & column_ok;
-      assign next_line_address[4*b + p] = row_sum[row_pick] + row_carry[row_pick] + {18'd0, s1_column_group[p][column_pick]};
+      assign next_line_address[4*b + p] = start_sum[row_pick] + start_carry[row_pick] + {17'd0, column_part[row_pick][column_pick]};
       assign next_line_set[4*b + p] = next_line_address[4*b + p][5:0] ^ next_line_address[4*b + p][11:6];
     end
 
@@ -239,11 +248,18 @@ module tl1_tap_address (
     end
   end
 
+  // Lines are compared on their low 26 bits alone. Every line of a quad is the base plus an
+  // offset below 2^26 (gy * pitch + gx), so two lines that agree there are equal.
+  // Data banks 8 to 15 read a second copy of each compare, so that no compare drives the word
+  // merge of all sixteen across the partition. The copy takes bit 26 too, which changes no
+  // result but keeps synthesis from joining the two.
   for (genvar b = 0; b < 4; b++) begin : g_equal
     for (genvar q = 0; q < 3; q++) begin : g_first
       for (genvar p = q + 1; p < 4; p++) begin : g_second
         assign next_line_equal[6*b + pair_index(q, p)] = next_line_valid[4*b + q] & next_line_valid[4*b + p]
-                                                         & (next_line_address[4*b + q] == next_line_address[4*b + p]);
+                                                         & (next_line_address[4*b + q][25:0] == next_line_address[4*b + p][25:0]);
+        assign next_line_equal_copy[6*b + pair_index(q, p)] = next_line_valid[4*b + q] & next_line_valid[4*b + p]
+                                                              & (next_line_address[4*b + q][26:0] == next_line_address[4*b + p][26:0]);
       end
     end
   end
@@ -259,6 +275,7 @@ module tl1_tap_address (
     .line_valid   (next_line_valid),
     .line_set     (next_line_set),
     .line_equal   (next_line_equal),
+    .line_equal_copy (next_line_equal_copy),
     .word_found   (next_word_found),
     .word_bank    (next_word_bank),
     .line_first   (next_line_first),
