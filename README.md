@@ -21,7 +21,7 @@ Figures of the top rest on abstracts of the placed partitions and are estimates.
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +54.5 ps, TNS 0 | run table (Runs), commit 5177d3a | met at placement |
-| core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -64.6 ps, TNS -6,751 | run record Address/tag partition, placed timing, second round, commit b3e570b | open |
+| core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -46.4 ps, TNS -2,590 | run record Address/tag partition, placed timing, third round, commit a030f57 | met at placement |
 | core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +69.6 ps, TNS 0 | run record Top, placed timing, run 10, commit 802c090 | met at placement, estimate |
 | throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, sign-off bench check at commit b3e570b | met on RTL |
 | hit latency | at most 12 cycles | 10 (asserted) | bench run `test=workload`, commit b3e570b | met on RTL |
@@ -42,7 +42,6 @@ Figures of the top rest on abstracts of the placed partitions and are estimates.
 
 - Clock trees, routing, GDS, partition views for each corner, and whole `signoff run` at each
   level, then flat timing across the hierarchy and the figures that need a routed layout.
-- Placed timing of the address/tag partition (see its run record for the limiting paths).
 - The data-bank conflict throughput of the interface specification: at a queue depth of 8, a
   bank's entries are held for about eleven cycles, so four words in one bank cost about 5.5
   cycles a quad. It stands in `signoff/pending`.
