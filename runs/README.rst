@@ -181,6 +181,28 @@ changed before they were committed.
      -
      - 52%
      -
+   * - :doc:`addr_tag_timing`
+     - b3e570b
+     - ``tl1_addr_tag``, 25,574 cells, room and head choice per line
+     - placed
+     - -64.6
+     - -6,751
+     -
+     -
+     -
+     - 53%
+     -
+   * - :doc:`addr_tag_timing`
+     - a030f57
+     - ``tl1_addr_tag``, 25,289 cells, low-bit line compares, split word merge fan-out
+     - placed
+     - -46.4
+     - -2,590
+     -
+     -
+     -
+     - 53%
+     -
 
 Pictures: ``tl1_quadrant_place.png`` (the run at 5177d3a), ``tl1_top_place.png`` (the run at
 802c090) and ``tl1_addr_tag_place.png`` (an uncommitted trial of the density record), with the
