@@ -203,8 +203,18 @@ changed before they were committed.
      -
      - 53%
      -
+   * - :doc:`top_timing`
+     - f3c43be
+     - ``tl1_top``, 17,376 cells, on abstracts of the partitions at this commit
+     - placed
+     - 71.1
+     - 0
+     - -9.8
+     - 0.077
+     -
+     -
+     - 84,831
 
-Pictures: ``tl1_quadrant_place.png`` (the run at 5177d3a), ``tl1_top_place.png`` (the run at
-802c090) and ``tl1_addr_tag_place.png`` (an uncommitted trial of the density record), with the
-placer's estimate of routing demand at the top in ``top_timing_congestion.png``. :doc:`floorplan_check` shows the floorplan and constraint checks
-failing on bad inputs.
+Pictures: ``tl1_quadrant_place.png`` (the run at 5177d3a), ``tl1_top_place.png`` and
+``tl1_addr_tag_place.png`` (the runs at f3c43be), with the placer's estimate of routing demand
+at the top in ``top_timing_congestion.png`` (802c090).

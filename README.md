@@ -9,7 +9,7 @@ one `tl1_addr_tag` and four `tl1_quadrant` from one abstract, with 40 SRAMs in a
 
 ![Placed top level with the address/tag column and the four quadrants](runs/tl1_top_place.png)
 
-The picture is the top level placed on abstracts of the placed partitions (run 10 of the top timing record, commit 802c090).
+The picture is the top level placed on abstracts of the placed partitions (commit f3c43be, run table).
 
 ## Status
 
@@ -22,14 +22,14 @@ Figures of the top rest on abstracts of the placed partitions and are estimates.
 |---|---|---|---|---|
 | core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +54.5 ps, TNS 0 | run table (Runs), commit 5177d3a | met at placement |
 | core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -46.4 ps, TNS -2,590 | run record Address/tag partition, placed timing, third round, commit a030f57 | met at placement |
-| core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +69.6 ps, TNS 0 | run record Top, placed timing, run 10, commit 802c090 | met at placement, estimate |
+| core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +71.1 ps, TNS 0 | run table (Runs), commit f3c43be | met at placement, estimate |
 | throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, sign-off bench check at commit b3e570b | met on RTL |
 | hit latency | at most 12 cycles | 10 (asserted) | bench run `test=workload`, commit b3e570b | met on RTL |
 | data-bank conflict cost | one cycle per extra word (interface specification) | 88 and 252 cycles against 79 and 157 | bench run `test=layout` | open, listed in signoff/pending |
 | request queue depth | 4 to 12, one quad per cycle | 8 (7 would be nearer the planned size but halves conflict throughput) | run record Queue depth | chosen |
-| cells as placed | about 111,000 | 99,669 synthesized (4 x 14,353 + 24,881 + 17,376); about 125,000 placed with buffers (4 x 16,214 + 27,035 + 32,982) | run records First synthesis and Own checks, placement trials | estimate |
-| SLVT share | at most 32% of cells | 0.0% (quadrant placed) | `make check-slvt` | met where placed |
-| utilization | quadrant 53%, address/tag 52% | 51.6%, 52% | `make check-floorplan-LEVEL` | near target |
+| cells as placed | about 111,000 | 100,077 synthesized (4 x 14,353 + 25,289 + 17,376); 123,298 placed (4 x 16,214 + 27,887 + 30,555) | `make synth` and `make check-slvt` at commit f3c43be | estimate, placement only |
+| SLVT share | at most 32% of cells | 0.0% at every level | `make check-slvt`, commit f3c43be | met at placement |
+| utilization | quadrant 53%, address/tag 52% | 51.6%, 53.1% | `make check-floorplan-LEVEL` | near target |
 | miss handling model check | both models pass | pass, 2.6 million states | `make model`, Trnava-TL1 miss handling: protocol and model check | closed |
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | closed |
 | skew across the hierarchy | at most 100 ps | not measured | no clock tree yet | open |
