@@ -214,6 +214,17 @@ changed before they were committed.
      -
      -
      - 84,831
+   * - :doc:`quadrant_first`
+     - f3c43be
+     - ``tl1_quadrant``, 14,353 cells, in ``make test``
+     - placed
+     - 71.5
+     - 0
+     - -5.4
+     -
+     -
+     - 51.5%
+     -
 
 Pictures: ``tl1_quadrant_place.png`` (the run at 5177d3a), ``tl1_top_place.png`` and
 ``tl1_addr_tag_place.png`` (the runs at f3c43be), with the placer's estimate of routing demand

@@ -20,7 +20,7 @@ Figures of the top rest on abstracts of the placed partitions and are estimates.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +54.5 ps, TNS 0 | run table (Runs), commit 5177d3a | met at placement |
+| core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +71.5 ps, TNS 0 | `make test` (run table, Runs), commit f3c43be | met at placement |
 | core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -46.4 ps, TNS -2,590 | run record Address/tag partition, placed timing, third round, commit a030f57 | met at placement |
 | core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +71.1 ps, TNS 0 | run table (Runs), commit f3c43be | met at placement, estimate |
 | throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, sign-off bench check at commit b3e570b | met on RTL |
@@ -29,7 +29,7 @@ Figures of the top rest on abstracts of the placed partitions and are estimates.
 | request queue depth | 4 to 12, one quad per cycle | 8 (7 would be nearer the planned size but halves conflict throughput) | run record Queue depth | chosen |
 | cells as placed | about 111,000 | 100,077 synthesized (4 x 14,353 + 25,289 + 17,376); 123,298 placed (4 x 16,214 + 27,887 + 30,555) | `make synth` and `make check-slvt` at commit f3c43be | estimate, placement only |
 | SLVT share | at most 32% of cells | 0.0% at every level | `make check-slvt`, commit f3c43be | met at placement |
-| utilization | quadrant 53%, address/tag 52% | 51.6%, 53.1% | `make check-floorplan-LEVEL` | near target |
+| utilization | quadrant 53%, address/tag 52% | 51.5%, 53.1% | `make check-floorplan-LEVEL` | near target |
 | miss handling model check | both models pass | pass, 2.6 million states | `make model`, Trnava-TL1 miss handling: protocol and model check | closed |
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | closed |
 | skew across the hierarchy | at most 100 ps | not measured | no clock tree yet | open |
