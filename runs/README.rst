@@ -225,7 +225,41 @@ changed before they were committed.
      -
      - 51.5%
      -
+   * - :doc:`quadrant_cts`
+     - 3ab262a
+     - ``tl1_quadrant``, 14,353 cells, SRAM clock pins on the nearest ungated leaf net
+     - clock tree
+     - 41.0
+     - 0
+     - -4.4 after 3,669 hold cells, at the limit
+     -
+     -
+     - 53.6%
+     -
+   * - :doc:`quadrant_cts`
+     - uncommitted
+     - ``tl1_quadrant``, 14,353 cells, a buffer at each SRAM clock pin
+     - global route
+     - 16.6
+     - 0
+     - 11.6 after 2,290 hold cells
+     - 0
+     -
+     - 52.9%
+     -
+   * - :doc:`quadrant_cts`
+     - uncommitted
+     - ``tl1_quadrant``, 14,353 cells, HB delay cells for hold at the tree
+     - global route
+     - 33.5
+     - 0
+     - 11.0 after 1,584 hold cells
+     - 0
+     -
+     - 52.3%
+     - 8,818
 
 Pictures: ``tl1_quadrant_place.png`` (the run at 5177d3a), ``tl1_top_place.png`` and
 ``tl1_addr_tag_place.png`` (the runs at f3c43be), with the placer's estimate of routing demand
-at the top in ``top_timing_congestion.png`` (802c090).
+at the top in ``top_timing_congestion.png`` (802c090), and the global router's demand in the
+quadrant in ``quadrant_cts_congestion.png`` (an uncommitted trial of the clock tree record).

@@ -1,7 +1,7 @@
 # SRAM CLOCKS
 # The tree builder gives SRAMs a macro tree of their own, which clocks them well before the
 # flops and costs hold buffers on every SRAM input. Their clock pins come off the clock net
-# for the build and are hung on the leaf net of the nearest flop of the same clock after it.
+# for the build, and each gets a buffer of its own from the nearest leaf after it.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {

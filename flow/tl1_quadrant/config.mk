@@ -31,3 +31,6 @@ export MAX_ROUTING_LAYER = M6
 # standard cells stand at about 30% of what is left. The placer's target density
 # leaves room near the banks' SRAM pins for the hold buffers.
 export PLACE_DENSITY = 0.50
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
