@@ -97,7 +97,8 @@ A later change to the architecture is reviewed in the same way and added here.
        the first synthesis count with hold buffers counted, and fixed at RTL freeze.
      - The first synthesis gave 13,726 cells and 2,444 um2 (run record First synthesis), and the
        quadrant places at 51.5% with scan flops, under the 53% target (run record Quadrant, first
-       placements). Hold buffers are not yet in.
+       placements). With the clock tree and 1,584 hold cells it stands at 52.3% at global route
+       (run record Quadrant, clock tree and global route).
    * - R7
      - With the queues under their banks and the gather at the east, the cut between banks 2
        and 3 carries 3 x 8 x 64 data nets and their selects, about 1,920 nets against about
@@ -106,7 +107,9 @@ A later change to the architecture is reviewed in the same way and added here.
      - Each bank sends one 64-bit word and its mask east, 320 nets for four banks. Only the
        gather stage at the east face widens them to 1,024 bits.
      - Congestion at the quadrant's global placement peaks at 0.75 of the target (run record
-       Quadrant, first placements). Global-route overflow, not yet run.
+       Quadrant, first placements). Global route of the quadrant has no overflow on any layer,
+       with the fullest area at 84% in the east gather strip (run record Quadrant, clock tree and
+       global route).
    * - R8
      - In a 32-bit texture a line holds two 64-byte tiles. Texel (4, 0) is at bytes 64 to 67,
        word 8, but the map read word 2, which holds texel (0, 1). 28 of the 32 texels in every
@@ -143,8 +146,9 @@ A later change to the architecture is reviewed in the same way and added here.
      - Each quadrant keeps its own collection position and registers its selects a cycle
        ahead. The top's ``advance`` only enables the gather output register.
      - The placed quadrant's worst paths start at the request inputs, not at ``advance`` (run
-       record Quadrant, first placements). Timing after the clock tree, extracted and flat, not yet
-       run.
+       record Quadrant, first placements). After the clock tree the quadrant meets setup by
+       33.5 ps at global route, with ``clear_now`` and ``clear_next`` the worst endpoints (run
+       record Quadrant, clock tree and global route). Extracted and flat timing, not yet run.
    * - R12
      - At about 1.6 W/mm2, with each rail's bumps 50 um apart and fed at single points, the top
        reads about 2.7% of drop, above its share of 2.0%, while a partition's own drop is about
