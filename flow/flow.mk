@@ -9,6 +9,7 @@ flow_results = $(call flow_work,$1)/results/asap7/$1/base
 flow_netlist = $(or $(FLOW_NETLIST_$1),$(PROJECT_DIR)/build/$1/synth/$1.v)
 flow_sdc = $(or $(FLOW_SDC_$1),$(PROJECT_DIR)/constraints/$1.flow.sdc)
 flow_abstract = $(call flow_work,$1)/abstract
+flow_final = $(PROJECT_DIR)/build/$1/final
 
 # The platform sets its own list of cells to avoid after the design's settings, so ours goes on
 # the command line. DFFHQx4 has no scan twin. SDF and ICG cells are the scan swap's and the
@@ -81,6 +82,20 @@ abstract-$1: $(call flow_results,$1)/3_place.odb
 		ABSTRACT_DIR=$(call flow_abstract,$1) RUN_LOG_NAME_STEM=3_abstract_slow
 	$(call flow_make,$1) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/write_abstract.tcl CORNERS=fast \
 		ABSTRACT_DIR=$(call flow_abstract,$1) RUN_LOG_NAME_STEM=3_abstract_fast
+
+# FINAL LAYOUT
+# Sign-off reads the layout from build/LEVEL/final, wherever the flow ran. The DEF is written
+# again from the final database, and the GDS is streamed from the same folder, because the
+# layer map finds its LEFs relative to the DEF. Both take the level's name once streamed.
+.PHONY: final-$1
+final-$1: $(call flow_results,$1)/6_final.odb
+	mkdir -p $(call flow_final,$1)
+	$(call flow_make,$1) run RUN_SCRIPT=$(FLOW_MK_DIR)/scripts/write_final_def.tcl \
+		FINAL_DIR=$(call flow_final,$1) RUN_LOG_NAME_STEM=6_final_def
+	$(call flow_make,$1) do-klayout_tech do-klayout do-gds-merged \
+		RESULTS_DIR=$(call flow_final,$1) OBJECTS_DIR=$(call flow_work,$1)/objects/final
+	mv $(call flow_final,$1)/6_final.def $(call flow_final,$1)/$1.def
+	mv $(call flow_final,$1)/6_1_merged.gds $(call flow_final,$1)/$1.gds
 
 # CHECKS AND PICTURES
 .PHONY: check-floorplan-$1 image-$1

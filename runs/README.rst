@@ -258,6 +258,17 @@ changed before they were committed.
      -
      - 52.3%
      - 8,818
+   * - :doc:`quadrant_signoff`
+     - uncommitted
+     - ``tl1_quadrant``, 14,353 cells, routed, whole sign-off
+     - final
+     - 54.0
+     - 0
+     - 4.4 at FF, sign-off
+     -
+     -
+     - 52.2%
+     - 8,818
 
 Pictures: ``tl1_quadrant_place.png`` (the run at 5177d3a), ``tl1_top_place.png`` and
 ``tl1_addr_tag_place.png`` (the runs at f3c43be), with the placer's estimate of routing demand

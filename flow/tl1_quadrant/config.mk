@@ -34,3 +34,10 @@ export PLACE_DENSITY = 0.50
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
+
+# FINISH
+# The platform has no layout for the SRAM. Its cells stay empty in the GDS, and sign-off takes
+# them as black boxes.
+export GDS_ALLOW_EMPTY = fakeram_256x64
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
