@@ -269,6 +269,50 @@ changed before they were committed.
      -
      - 52.2%
      - 8,818
+   * - :doc:`addr_tag_cts`
+     - uncommitted
+     - ``tl1_addr_tag``, 27,887 cells, the quadrant's clock tree hooks
+     - clock tree
+     - 3.7
+     - 0
+     - 10.0 after 730 hold cells
+     -
+     -
+     - 55.8%
+     -
+   * - :doc:`addr_tag_cts`
+     - uncommitted
+     - same
+     - global route
+     - -47.6
+     - -4,712
+     - 10.1 after 1,224 hold cells
+     - 1,419 tracks
+     -
+     - 56.3%
+     - 5,237
+   * - :doc:`addr_tag_cts`
+     - uncommitted
+     - same, leaf clusters of 16 sinks and 20 um, a port register 30.2 ps from the mean
+     - global route
+     - -33.7
+     - -4,344
+     - 9.0 after 1,093 hold cells
+     - 1,525 tracks
+     -
+     - 56.1%
+     - 5,221
+   * - :doc:`addr_tag_cts`
+     - uncommitted
+     - same, leaf clusters of 16 sinks, a clock pin slew of 60.1 ps
+     - global route
+     - -12.9
+     - -368
+     - 10.4 after 1,147 hold cells
+     - 1,612 tracks
+     -
+     - 56.6%
+     - 5,266
 
 Pictures: ``tl1_quadrant_place.png`` (the run at 5177d3a), ``tl1_top_place.png`` and
 ``tl1_addr_tag_place.png`` (the runs at f3c43be), with the placer's estimate of routing demand

@@ -30,3 +30,6 @@ export MAX_ROUTING_LAYER = M6
 # Stage 3 fans out over the whole column. A denser placement keeps its cone tighter. At 0.70
 # the worst placed path gained 23 ps over 0.60, with the same congestion.
 export PLACE_DENSITY = 0.70
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
