@@ -13,16 +13,24 @@ The picture is the top level placed on abstracts of the placed partitions (commi
 
 ## Status
 
-Not signed off. The design stands at placement at every level: there is no clock tree,
-routing, GDS or whole sign-off run yet, and RTL freeze has not been declared. Figures below
-come from the runs named beside them, at the commit that each row names.
-Figures of the top rest on abstracts of the placed partitions and are estimates.
+Not signed off. Every level is placed on its designed floorplan and meets the clock at
+placement. The quadrant is also routed to GDS, and its first whole `signoff run` ends SIGNOFF
+OPEN: 22 checks pass, and five stand in `signoff/pending` with their causes. The address/tag
+partition has been taken through the clock tree and global route as a trial, and the top has
+not been routed. RTL freeze has not been declared. Figures below come from the runs named
+beside them, at the commit that each row names. Figures of the top rest on abstracts of the
+placed partitions and are estimates.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +71.5 ps, TNS 0 | `make test` (run table, Runs), commit f3c43be | met at placement |
 | core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -46.4 ps, TNS -2,590 | run record Address/tag partition, placed timing, third round, commit a030f57 | met at placement |
 | core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +71.1 ps, TNS 0 | run table (Runs), commit f3c43be | met at placement, estimate |
+| whole sign-off, quadrant | SIGNOFF PASS | SIGNOFF OPEN (22 pass; bench, coverage, mutants, gatesim, electrical pending) | `signoff run` with `--record`, commit d70da2f (run record Quadrant, routed layout and first sign-off) | open |
+| quadrant after routing, SS / FF | setup and hold slack not negative | setup +54.0 ps, hold +4.4 ps | same run | met |
+| quadrant clock | skew within 100 ps, port registers within 30 ps of the mean, clock pin slew 60 ps | skew 18.6 ps, port skew 10.8 ps, slew 29.0 ps | same run | met |
+| quadrant DRC, LVS, IR drop | no marker, no open or short, 0.8% | 0 markers, 0 opens and shorts, 0.36% | same run | met |
+| address/tag at global route (trial) | setup not negative | -47.6 ps, hold +10.1 ps | run record Address/tag partition, clock tree and global route | open |
 | throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, sign-off bench check at commit b3e570b | met on RTL |
 | hit latency | at most 12 cycles | 10 (asserted) | bench run `test=workload`, commit b3e570b | met on RTL |
 | data-bank conflict cost | one cycle per extra word (interface specification) | 88 and 252 cycles against 79 and 157 | bench run `test=layout` | open, listed in signoff/pending |
@@ -32,20 +40,25 @@ Figures of the top rest on abstracts of the placed partitions and are estimates.
 | utilization | quadrant 53%, address/tag 52% | 51.5%, 53.1% | `make check-floorplan-LEVEL` | near target |
 | miss handling model check | both models pass | pass, 2.6 million states | `make model`, Trnava-TL1 miss handling: protocol and model check | closed |
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | closed |
-| skew across the hierarchy | at most 100 ps | not measured | no clock tree yet | open |
-| idle standard-cell power | at most 15% of full load | not measured | no routed layout yet | open |
-| static IR drop | 3% in all (0.8% each partition, 2.2% top) | not measured | no routed layout yet | open |
-| DRC, LVS, antennas | none | not run | no GDS yet | open |
+| skew across the hierarchy | at most 100 ps | not measured | no flat timing yet | open |
+| idle standard-cell power | at most 15% of full load | not measured | needs the routed top | open |
+| static IR drop, top and address/tag | 2.2% at the top, 0.8% in each partition | not measured | not routed yet | open |
+| DRC, LVS, top and address/tag | none | not run | no GDS yet | open |
 | ECO revision (quad in to the north edge) | signs off with the frozen clock tree | not started | | open |
 
 ## What is open
 
-- Clock trees, routing, GDS, partition views for each corner, and whole `signoff run` at each
-  level, then flat timing across the hierarchy and the figures that need a routed layout.
+- Routing, GDS and whole `signoff run` of the address/tag partition and the top, partition
+  views for each corner from routed layouts, flat timing across the hierarchy, and the figures
+  that need the routed top (skew across the hierarchy, idle power).
+- Setup of the address/tag partition at global route (-47.6 ps): the router's wires cost the
+  tap address unit's clock-gate enables about 30 ps.
+- The quadrant's 40 request inputs that drive logic with no port buffer.
 - The data-bank conflict throughput of the interface specification: at a queue depth of 8, a
   bank's entries are held for about eleven cycles, so four words in one bank cost about 5.5
   cycles a quad. It stands in `signoff/pending`.
-- Mutants and coverage in CI: mutants need every bench run to pass first.
+- Mutants and coverage: the sign-off command draws mutants and measures coverage only when
+  every bench run passes, so both wait on the layout run's throughput miss.
 - The ECO revision.
 
 ## Building and testing
