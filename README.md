@@ -26,7 +26,7 @@ placed partitions and are estimates.
 | core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +71.5 ps, TNS 0 | `make test` (run table, Runs), commit f3c43be | met at placement |
 | core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -46.4 ps, TNS -2,590 | run record Address/tag partition, placed timing, third round, commit a030f57 | met at placement |
 | core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +71.1 ps, TNS 0 | run table (Runs), commit f3c43be | met at placement, estimate |
-| whole sign-off, quadrant | SIGNOFF PASS | SIGNOFF OPEN (22 pass; bench, coverage, mutants, gatesim, electrical pending) | `signoff run` with `--record`, commit d70da2f (run record Quadrant, routed layout and first sign-off) | open |
+| whole sign-off, quadrant | SIGNOFF PASS | SIGNOFF OPEN (22 pass; bench, coverage, mutants, gatesim, electrical pending) | `signoff run` with `--record`, commit c7052fa (run record Quadrant, routed layout and first sign-off) | open |
 | quadrant after routing, SS / FF | setup and hold slack not negative | setup +54.0 ps, hold +4.4 ps | same run | met |
 | quadrant clock | skew within 100 ps, port registers within 30 ps of the mean, clock pin slew 60 ps | skew 18.6 ps, port skew 10.8 ps, slew 29.0 ps | same run | met |
 | quadrant DRC, LVS, IR drop | no marker, no open or short, 0.8% | 0 markers, 0 opens and shorts, 0.36% | same run | met |
