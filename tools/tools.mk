@@ -3,6 +3,12 @@ PNR_TOOL := /usr/local/bin/laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
+# LAYOUT OPTIONS
+# The hook after detailed routing, which uses the router's own repair command, and the clock
+# tree option that copies a clock gate next to each group of its registers.
+export ROUTE_REPAIR_TCL := $(abspath tools/route_repair.tcl)
+export CTS_GATE_COPIES := -clone_clock_gates
+
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version)
 
 # SYNTHESIS
@@ -30,7 +36,7 @@ build/%/equiv/placed.txt: build/%/equiv/placed.inputs
 # SIMULATION
 # A run's name is its plusargs, with '-' for '=' and ',' between them (test-random,seed-2).
 build/sim/%.log: build/sim/bench.inputs
-	$(SIM_TOOL) sim --top tl1_tb --cache build/sim/cache -nospecify -v $(KIT_MODELS) $(BENCH_FILES) $(addprefix +,$(subst $(comma), ,$(subst -,=,$*))) \
+	$(SIM_TOOL) sim --top tl1_tb --timescale 1ns/1ps --cache build/sim/cache -nospecify -v $(KIT_MODELS) $(BENCH_FILES) $(addprefix +,$(subst $(comma), ,$(subst -,=,$*))) \
 	    > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
 	grep -qx 'BENCH PASS' $@.new && ! grep -q 'BENCH FAIL' $@.new || { tail -n 30 $@.new; exit 1; }
 	mv $@.new $@
