@@ -3,6 +3,10 @@
 # fails on a fault or when it cannot run.
 OWN_CHECKS_DIR := build/own_checks
 
+# The kit's cell models, which cover RVT alone, and empty modules for its physical cells.
+CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
 .PHONY: own-checks check-reset-x check-scan check-slvt
 own-checks: check-reset-x check-scan check-slvt
 
@@ -14,8 +18,6 @@ RESET_X_FILES = $(RESET_X_DESIGN) $(wildcard model/sram/*.sv) checks/reset_harne
 # SCAN SHIFT
 # The placed quadrant, written from its database by the rule of the placed netlists.
 SCAN_NETLIST = build/tl1_quadrant/placed/tl1_quadrant.v
-SCAN_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
-	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 SCAN_FILES = model/sram/fakeram_256x64.sv $(OWN_CHECKS_DIR)/scan/netlist_rvt.v checks/scan_harness.sv
 
 # SLVT SHARE
@@ -25,5 +27,107 @@ SLVT_LAYOUTS = $(foreach level,$(LEVELS),$(level)=$(call flow_results,$(level))/
 
 check-slvt:
 	python3 checks/slvt_share.py --limit $(SLVT_LIMIT) $(SLVT_LAYOUTS)
+
+# OWN CHECKS ON LAYOUTS
+# These need routed levels, or placed ones for an estimate, so CI leaves them out.
+.PHONY: own-checks-layout check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power
+own-checks-layout: check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power
+
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_libs = $(foreach vt,RVT LVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$1_nldm_211120.lib.gz \
+	INVBUF_$(vt)_$1_nldm_220122.lib.gz OA_$(vt)_$1_nldm_211120.lib.gz SEQ_$(vt)_$1_nldm_220123.lib \
+	SIMPLE_$(vt)_$1_nldm_211120.lib.gz)) $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_64x28.lib
+
+# Each level's sign-off output, which holds its final netlist and extracted parasitics.
+SIGNOFF_TOP_OUT = build/signoff/tl1_top
+SIGNOFF_ADDR_TAG_OUT = build/signoff/tl1_addr_tag
+SIGNOFF_QUADRANT_OUT = build/signoff/tl1_quadrant
+FINAL_NETLISTS = $(SIGNOFF_TOP_OUT)/layout/final.v $(SIGNOFF_ADDR_TAG_OUT)/layout/final.v \
+	$(SIGNOFF_QUADRANT_OUT)/layout/final.v
+block_spefs = u_addr_tag=$(SIGNOFF_ADDR_TAG_OUT)/parasitics/$1.spef \
+	$(foreach quadrant,0 1 2 3,u_quadrant$(quadrant)=$(SIGNOFF_QUADRANT_OUT)/parasitics/$1.spef)
+corner_spefs = $(SIGNOFF_TOP_OUT)/parasitics/$1.spef $(foreach pair,$(call block_spefs,$1),$(lastword $(subst =, ,$(pair))))
+
+# Sign-off writes these files, so a missing one stops the check with its name.
+$(sort $(FINAL_NETLISTS) $(foreach corner,SS FF TT,$(call corner_spefs,$(corner)))):
+	@echo "FAULT $@ is missing: sign off its level, or name another output folder"
+	@exit 1
+
+# FLAT TIMING
+# Every level at once, one session for each mode and corner, since a session with several
+# corners mixes their delays.
+FLAT_DIR = $(OWN_CHECKS_DIR)/flat_timing
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+FLAT_VIEWS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_PATHS = 5
+FLAT_TYPICAL_ONLY = fakeram_256x64 fakeram7_64x28
+flat_mode = $(word 1,$(subst _, ,$1))
+flat_corner = $(word 2,$(subst _, ,$1))
+flat_inputs = checks/flat_timing.tcl $(FINAL_NETLISTS) $(call corner_spefs,$(call flat_corner,$1)) \
+	constraints/tl1_top.$(call flat_mode,$1).sdc constraints/tl1_top.interface.sdc $(call kit_libs,$(call flat_corner,$1))
+
+check-flat-timing: $(FLAT_VIEWS:%=$(FLAT_DIR)/%.tsv)
+	python3 checks/flat_timing.py --paths 3 $(FLAT_DIR) $(FLAT_VIEWS) | tee $(FLAT_DIR)/summary.log
+
+# SKEW ACROSS THE HIERARCHY
+# The functional sessions of the flat timing give the arrival at every clk register and SRAM.
+SKEW_LIMIT = 100
+SKEW_DIR = $(OWN_CHECKS_DIR)/hierarchy_skew
+
+check-hierarchy-skew: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/func_$(corner).tsv)
+	mkdir -p $(SKEW_DIR)
+	python3 checks/hierarchy_skew.py --limit $(SKEW_LIMIT) $(FLAT_DIR) $(foreach corner,$(FLAT_CORNERS),func_$(corner)) \
+	    | tee $(SKEW_DIR)/skew.log
+
+# PLAIN CHANNELS
+# The top's routed DEF, or its placed one until it is routed. A gap whose area is 1% or more
+# top registers is a logic strip, not a channel.
+CHANNEL_LIMIT = 12
+CHANNEL_STRIP = 1
+CHANNEL_DIR = $(OWN_CHECKS_DIR)/channels
+CHANNEL_DEF = $(firstword $(wildcard $(call flow_final,tl1_top)/tl1_top.def) $(call flow_results,tl1_top)/3_place.def)
+partition_lef = $(firstword $(wildcard build/$1/views/$1.lef) $(call flow_abstract,$1)/$1.lef)
+
+check-channels:
+	mkdir -p $(CHANNEL_DIR)
+	python3 checks/channels.py --limit $(CHANNEL_LIMIT) --strip $(CHANNEL_STRIP) $(CHANNEL_DEF) $(FLOW_CELL_LEFS) \
+	    $(call partition_lef,tl1_quadrant) $(call partition_lef,tl1_addr_tag) | tee $(CHANNEL_DIR)/channels.log
+
+# UTILIZATION
+# Each partition's routed DEF, or its placed one until it is routed. The targets and the band of
+# three points come from the floorplan check.
+UTILIZATION_DIR = $(OWN_CHECKS_DIR)/utilization
+UTILIZATION_LAYOUTS = $(foreach level,tl1_quadrant tl1_addr_tag,\
+	$(level)=$(firstword $(wildcard $(call flow_final,$(level))/$(level).def) $(call flow_results,$(level))/3_place.def))
+
+check-utilization:
+	mkdir -p $(UTILIZATION_DIR)
+	python3 checks/utilization.py $(addprefix --lef ,$(FLOW_CELL_LEFS) $(FLOW_LEF_DIR)/fakeram_256x64.lef \
+	    $(FLOW_LEF_DIR)/fakeram7_64x28.lef) $(UTILIZATION_LAYOUTS) | tee $(UTILIZATION_DIR)/utilization.log
+
+# IDLE POWER
+# The workload run on the final netlists, with the activity of its full-load and idle windows,
+# priced at the typical corner as sign-off prices power. The RTL run gives the windows.
+POWER_LIMIT = 15
+POWER_CORNER = TT
+POWER_DIR = $(OWN_CHECKS_DIR)/idle_power
+POWER_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("designs/tl1_top.json"))["bench"]["timescale"])')
+POWER_FILES = $(POWER_DIR)/netlist.v model/sram/fakeram_256x64.sv model/sram/fakeram7_64x28.sv \
+	$(call bench_files,tl1_top) checks/power_window.sv
+POWER_INPUTS = checks/window_power.tcl $(FINAL_NETLISTS) $(call corner_spefs,$(POWER_CORNER)) \
+	constraints/tl1_top.func.sdc constraints/tl1_top.interface.sdc $(call kit_libs,$(POWER_CORNER))
+
+$(POWER_DIR)/netlist.v: $(FINAL_NETLISTS) checks/idle_power.py
+	python3 checks/idle_power.py netlist --top tl1_top $@ $(FINAL_NETLISTS)
+
+# The judge reads each window's span from its SAIF, so the files stay.
+.SECONDARY: $(foreach window,load idle,$(POWER_DIR)/$(window)_nets.saif $(POWER_DIR)/$(window)_pins.saif)
+
+$(POWER_DIR)/%_pins.saif: $(POWER_DIR)/%_nets.saif $(FINAL_NETLISTS) checks/idle_power.py
+	python3 checks/idle_power.py pins --top tl1_top --scope tl1_tb/dut $@ $< $(FINAL_NETLISTS)
+
+check-idle-power: $(POWER_DIR)/load.tsv $(POWER_DIR)/idle.tsv
+	python3 checks/idle_power.py judge --limit $(POWER_LIMIT) $(POWER_DIR) | tee $(POWER_DIR)/summary.log
 
 include tools/checks_tools.mk

@@ -208,3 +208,349 @@ was renamed to its SLVT twin. The second lost eleven component lines:
 
 A first copy with the renaming done wrongly, with the master joined to the instance name, was
 counted without complaint. The reader now refuses a component whose master is not a name.
+
+Checks on layouts
+-----------------
+
+Five more checks read the layouts, so CI, which runs before any level is routed, leaves them
+out. ``make -j2 own-checks-layout`` runs them all. Each prints one summary line with its
+figure, leaves its log in ``build/own_checks/CHECK``, and exits non-zero on a fault or when an
+input is missing or cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - limit
+     - result
+     - figure
+   * - flat timing
+     - ``make check-flat-timing``
+     - no negative slack
+     - not run, no routed top
+     - quadrant alone within 0.5 ps of sign-off
+   * - skew across the hierarchy
+     - ``make check-hierarchy-skew``
+     - 100 ps
+     - not run, no routed top
+     - quadrant alone 58.5 ps at SS
+   * - plain channels
+     - ``make check-channels``
+     - 12 um
+     - pass, placed top
+     - 8.640 um
+   * - utilization
+     - ``make check-utilization``
+     - target ±3 points
+     - fail
+     - ``tl1_quadrant`` 52.6%, ``tl1_addr_tag`` 55.4%
+   * - idle power
+     - ``make check-idle-power``
+     - 15%
+     - not run, no routed top
+     - 4.9% on stand-ins (estimate)
+
+The flat timing, the skew and the idle power read the final netlist and parasitics of every
+level from its sign-off output, ``build/signoff/LEVEL/layout/final.v`` and
+``build/signoff/LEVEL/parasitics/CORNER.spef``. The make variables ``SIGNOFF_TOP_OUT``,
+``SIGNOFF_ADDR_TAG_OUT`` and ``SIGNOFF_QUADRANT_OUT`` name other folders of the same form. A
+missing file stops the check with its name:
+
+.. code-block:: text
+
+   $ make check-flat-timing
+   FAULT build/signoff/tl1_top/layout/final.v is missing: sign off its level, or name another output folder
+
+Only the quadrant has been signed off, so these three were developed on stand-ins in
+``build/own_checks/dev``. The top's stand-in is its placed database (``3_place``), which has
+no clock tree, and the address/tag partition's is the global-route step of its clock tree
+trial. The quadrant's is its own sign-off output. The layout tool wrote each netlist and a SPEF estimated from placement, the
+same file for every corner. Figures from the stand-ins are estimates, and timing without the
+top's clock tree says nothing about the design.
+
+Flat timing
+~~~~~~~~~~~
+
+``checks/flat_timing.tcl`` runs in the layout tool, once for each mode (``func``, ``shift``)
+and corner (SS, FF), since one session with several corners mixes their delays. It reads the
+kit's RVT and LVT Liberty of the corner and the SRAM views, the three final netlists, and links
+``tl1_top``. Each partition instance must then hold cells, since one whose netlist is missing
+would link as an empty box and be left untimed. The top's SPEF is read for the top, and each
+partition's with ``read_spef -path`` for ``u_addr_tag`` and ``u_quadrant0`` to ``u_quadrant3``.
+
+The constraints are read as sign-off reads them. ``constraints/tl1_top.MODE.sdc`` is read after
+the parasitics with the tree marked as built, so that its port budgets count from the mean
+clock arrival of sign-off's helper. Every clock is then propagated, the analysis is on-chip
+variation, and recovery, removal and clock gating checks are on. The SPEFs are read a second
+time, because a port load set by the SDC reaches the timer only then. The partitions derate
+their SRAMs by 10% each way in their own constraints, and the top's hold no SRAM, so the session
+sets that derate on ``fakeram_256x64`` and ``fakeram7_64x28`` again (``FLAT_TYPICAL_ONLY``).
+
+Each session writes the setup and hold WNS and TNS, the worst paths in full
+(``MODE_CORNER.rpt``, five a path group) and as JSON, and the clock arrival at every register.
+A driver without parasitics is a fault when something loads its net, unless a tie cell drives
+it. ``checks/flat_timing.py`` then reads the four sessions and fails on negative slack, on a
+loaded net without parasitics, and on a file that is missing, cut short or holds a line it
+cannot read.
+
+The session was checked against sign-off on the quadrant alone, with the quadrant's own
+constraints and no block SPEF, on the output of its second sign-off run. The worst paths are
+the same, and the slacks agree within 0.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flat session (ps)
+     - sign-off (ps)
+   * - setup, ``func``, SS
+     - 43.6
+     - 44.1
+   * - hold, ``func``, SS
+     - 18.7
+     - 19.1
+   * - setup, ``func``, FF
+     - 175.1
+     - 175.2
+   * - hold, ``func``, FF
+     - 9.6
+     - 9.7
+
+On the stand-ins the whole hierarchy (29,535 ``clk`` registers and SRAMs) took 51 s for the
+four sessions with ``make -j2``, each under 1 GB. All four fail, as they must without the top's
+tree. The clock reaches the top's registers unbuffered, up to 7.6 ns late at SS, and the worst
+setup path runs from ``u_fill_port.data_q[830]`` to ``u_quadrant3``'s fill word (-6,321 ps).
+
+.. code-block:: text
+
+   flat timing: setup WNS -6321.4 ps (func SS), hold WNS -6893.3 ps (shift SS), TNS -16228157.7 / -62717753.2 ps over 4 views: FAIL
+
+To see it fail on parasitics, the quadrant's SPEF was cut after half its nets
+(``build/own_checks/bad/quadrant_half_spef``). Each of the four instances lost 7,721 nets:
+
+.. code-block:: text
+
+   $ make check-flat-timing SIGNOFF_QUADRANT_OUT=build/own_checks/bad/quadrant_half_spef ...
+   FAULT func_SS: 30884 loaded nets without parasitics
+
+A session file with one unreadable figure, and one without its last line, fail as well
+(``unreadable line``, ``ends early, the session did not finish``).
+
+Skew across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``checks/hierarchy_skew.py`` reads the functional sessions of the flat timing. For every
+register and SRAM clock pin of ``clk`` in all levels, the session records the late arrival of
+the clock's rising edge (the setup view), counted from the clock port. The spread is the latest
+arrival less the earliest, at each corner, and fails above 100 ps (``SKEW_LIMIT``). The report
+also gives the mean, the pins at both ends, and the range of each level's registers and SRAMs.
+
+The quadrant alone spreads 58.5 ps at SS and 34.9 ps at FF. Its registers lie within 21.3 ps
+(264.1 to 285.4 ps at SS), and its SRAM clock pins arrive about 40 ps after the registers' mean
+(311.2 to 322.6 ps), so the top's tree has about 40 ps left to spread across the partitions. On the stand-ins the check fails
+with 7,063 ps at SS, nearly all of it in the top's unbuffered clock net.
+
+The specification sets the target at the port registers, while this check holds every register
+and SRAM of the block to it, which is the stricter reading.
+
+Plain channels
+~~~~~~~~~~~~~~
+
+A plain channel is the gap between two partition outlines that face each other, over the length
+they share and with no partition between them, or the gap between an outline and the core edge
+that its whole face looks onto. It carries wires and repeaters. A gap where the top keeps its
+own logic is a logic strip and is not held to the limit. Repair may put buffers into a channel,
+but registers stand only in a strip, so a gap counts as a strip when the top's flops, latches
+and clock gates cover 1% or more of it (``CHANNEL_STRIP``). On the placed top the channels hold
+0.10% or less, and the strips 5.8% or more.
+
+``checks/channels.py`` reads the top's DEF (``build/tl1_top/final/tl1_top.def``, or the placed
+DEF until the top is routed) with the floorplan check's reader, and the partitions' sizes from
+their LEF. It fails when a plain channel is wider than 12 um (``CHANNEL_LIMIT``), when fewer
+than five partitions are placed, or when no plain channel is found. On the placed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - width (um)
+     - registers
+     - kind
+   * - ``u_addr_tag`` to each quadrant
+     - 8.640
+     - 0.06% or less
+     - plain channel
+   * - quadrant to quadrant
+     - 8.112
+     - 0.10% or less
+     - plain channel
+   * - ``u_addr_tag`` to the south core edge
+     - 2.760
+     - 0%
+     - plain channel
+   * - ``u_addr_tag`` to the west core edge
+     - 0.648
+     - 0%
+     - plain channel
+   * - ``u_quadrant3`` to the north core edge
+     - 0.654
+     - 0%
+     - plain channel
+   * - ``u_quadrant0`` to the south core edge (fill registers)
+     - 6.600
+     - 25.3%
+     - logic strip
+   * - each quadrant to the east core edge (east strip)
+     - 42.012
+     - 5.8% to 14.9%
+     - logic strip
+   * - ``u_addr_tag`` to the north core edge (north-west block)
+     - 40.350
+     - 28.4%
+     - logic strip
+
+The widest plain channel is 8.640 um, between the address/tag column and the quadrants. The
+specification (section Floorplan, Top) gives 8.06 um there, but the top's flow settings place
+the column at x 1.728 um instead of 2.304 um, on the rows' site grid.
+
+In a copy of the placed DEF with ``u_quadrant1`` moved 4.512 um north
+(``build/own_checks/bad/top_quadrant1_moved.def``) the check fails:
+
+.. code-block:: text
+
+   FAULT plain channel from u_quadrant0 to u_quadrant1 is 12.624 um, over 12 um
+   channels: widest plain channel 12.624 um (u_quadrant0 to u_quadrant1), limit 12 um: FAIL
+
+Utilization
+~~~~~~~~~~~
+
+``checks/utilization.py`` computes each partition's utilization with the floorplan check
+(``scripts/check_floorplan.py``), whose targets and band it imports: cells, taps and macros over
+the core, fill and decap cells left out. It reads the routed DEF in ``build/LEVEL/final``, or
+the placed DEF until the level is routed. The specification gives a target, not a limit, so the
+check reports the distance and fails only when it is more than 3 points.
+
+On the DEF of the quadrant's first sign-off run (run record *Quadrant, routed layout and first
+sign-off*) the calculation gives 52.2%, as sign-off's own ``utilisation_pct`` did (52.197%), from
+the same 19,966 cells, taps and SRAMs. The table below is from the later layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout
+     - utilization
+     - target
+     - result
+   * - ``tl1_quadrant``
+     - routed
+     - 52.6%
+     - 53%
+     - pass, -0.4 points
+   * - ``tl1_addr_tag``
+     - placed
+     - 53.1%
+     - 52%
+     - pass, +1.1 points
+   * - ``tl1_addr_tag``
+     - routed
+     - 55.4%
+     - 52%
+     - fail, +3.4 points
+
+The address/tag partition grew by 2.3 points from placement to its routed layout, most of it in
+1,753 more buffers and hold buffers (239 um2 against 97 um2 placed). The check therefore fails
+now:
+
+.. code-block:: text
+
+   tl1_addr_tag: 55.4% of the core against a target of 52%, +3.4 points, 32858 cells, taps and macros, build/tl1_addr_tag/final/tl1_addr_tag.def
+   FAULT tl1_addr_tag: 55.4% against a target of 52.0% (band 3.0 points)
+
+A copy of the quadrant's DEF without its eight SRAMs reads 19.3% and fails as well.
+
+Idle power
+~~~~~~~~~~
+
+The workload run of the bench (``+test=workload``) has a full-load window, 2,000 cycles of an
+all-hit stream at one quad a cycle, and an idle window of 1,000 cycles with ``CTRL.GATE_EN`` set
+and no quads or fills. The check compares the standard-cell power of the two on the final
+netlists:
+
+#. The bench runs once on the RTL, and its ``FIGURE`` lines give the windows
+   (``load_start_ns`` to ``load_end_ns``, ``idle_start_ns`` to ``idle_end_ns``).
+#. ``checks/idle_power.py netlist`` joins the three final netlists into one, with LVT and SLVT
+   cells named by their RVT twins, since the kit models RVT alone.
+#. The bench runs twice on that netlist with the SRAM models and the kit's cell models, timing
+   checks off, side by side with two threads each. Each run records the activity of every net
+   from its window's start and ends where the window closes (``checks/power_window.sv``). It
+   must reach the same window start as the RTL run.
+#. The simulator writes the activity by net, and the layout tool's SAIF reader matches cell
+   pins alone, so ``checks/idle_power.py pins`` writes each net's figures for every cell pin on
+   it. The simulator keeps no net of its own for some buffer and inverter outputs, and these
+   take the activity of the cell's input, with high and low swapped where it inverts. The step
+   fails when more than 5% of the pins are left without activity.
+#. ``checks/window_power.tcl`` prices each window in a layout tool session at the typical
+   corner, as sign-off prices power, with the functional constraints and the typical SPEFs.
+#. ``checks/idle_power.py judge`` takes standard-cell power as the total less the SRAMs (the
+   only macros) and pads, and fails when the idle window draws more than 15% of the full load
+   (``POWER_LIMIT``). It also fails when activity was read for less than 95% of the pins, or
+   when a SAIF file does not span its window.
+
+The bench sets no timescale, and its half period of 0.5 ns needs the 1 ps precision that the
+design description gives, so the runs pass ``--timescale 1ns/1ps`` to the simulator. Without it
+the clock runs at 2 ns.
+
+On the stand-ins, from the RTL run's windows of 1,358 to 3,358 ns and 4,138 to 5,138 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - standard cells (mW)
+     - sequential
+     - combinational
+     - clock
+     - SRAMs (mW)
+   * - full load
+     - 55.580
+     - 21.108
+     - 20.276
+     - 14.196
+     - 112.950
+   * - idle
+     - 2.697
+     - 2.402
+     - 0.033
+     - 0.262
+     - 5.156
+
+Idle draws 4.9% of the full load (estimate). Activity was read for 99.6% of 540,727 pins. The two
+netlist runs took about five minutes side by side, and each power session about 20 s. The top's
+stand-in has no clock tree, so its clock power is low in both windows.
+
+In a copy of the top's stand-in whose six root clock gates have their enable tied high
+(``build/own_checks/bad/top_gates_open``), the partitions' clocks run through the idle window
+and the check fails:
+
+.. code-block:: text
+
+   idle window, 4138 to 5138 ns: standard cells 16.549 mW (sequential 6.117, combinational 0.033, clock 10.399), SRAMs 112.702 mW, activity read for 99.6% of 540727 pins
+   FAULT idle draws 29.8% of the full load, over 15%
+   idle power: standard cells 16.549 mW idle against 55.583 mW at full load, 29.8%, limit 15%: FAIL
+
+Running on the signed-off levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once sign-off has run on all three levels, ``make -j2 own-checks-layout`` runs the five checks
+on its outputs, and ``make check-channels`` and ``make check-utilization`` take the routed DEFs
+as soon as they are in ``build/LEVEL/final``. A run on other outputs names their folders, as
+for the stand-ins here:
+
+.. code-block:: text
+
+   make -j2 check-flat-timing check-hierarchy-skew check-idle-power \
+       SIGNOFF_TOP_OUT=build/own_checks/dev/tl1_top SIGNOFF_ADDR_TAG_OUT=build/own_checks/dev/tl1_addr_tag
+
+The flat sessions and the simulations are redone only when their inputs change.
