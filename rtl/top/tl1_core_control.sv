@@ -139,20 +139,28 @@ module tl1_core_control (
 
   // CLOCK ENABLE
   // Every branch runs through reset, initialization and invalidate, and while anything is
-  // in the pipeline. Inputs are registers, so a quad or fill that reaches its port
-  // register opens the gates for the edge that takes it onwards.
+  // in the pipeline. The root gates stand at the root of the clock tree, about 450 ps ahead
+  // of the registers, so only registers close to them and the two port registers feed their
+  // enable directly. The busy signals from the partitions and the far end of the top reach it
+  // one edge late, through enable_q. A partition's busy output can only rise at an edge that
+  // its clock took, so enable_q already holds it then.
   logic pipeline_busy;
   logic enable;
+  logic enable_q;
   logic tag_ticked_q;
 
   assign pipeline_busy = quad_waiting | ~inflight_none | tag_busy | miss_outstanding | line_valid | collector_busy | fill_busy | ~&fill_idle | invalidate_q;
   assign enable = reset_hold | init_wait_q | init_busy | inv_active_q | ~gate_en | pipeline_busy;
+  assign branch_enable = enable_q | reset_hold | init_wait_q | inv_active_q | ~gate_en | quad_waiting | fill_busy;
 
-  always_ff @(posedge clk)
-    tag_ticked_q <= enable;
+  always_ff @(posedge clk) begin
+    enable_q <= enable;
+    tag_ticked_q <= branch_enable;
+  end
 
-  assign branch_enable = enable;
   assign tag_ticked = tag_ticked_q;
+
+  assert property (@(posedge clk) disable iff (rst) enable |-> branch_enable);
 
   // STATUS
   // The busy signals come from every corner of the die, so IDLE is gathered over two edges.
