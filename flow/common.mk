@@ -53,3 +53,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_sram_clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# DETAILED ROUTE
+# A last repair on extracted parasitics, then the changed nets are routed again.
+export POST_DETAIL_ROUTE_TCL = $(ROUTE_REPAIR_TCL)

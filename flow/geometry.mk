@@ -15,9 +15,11 @@ export QUADRANT_REQUEST_SPAN = 1.5 27.0
 
 # TOP FLOORPLAN
 # Partition origins lie on a 0.576 um grid in x and a 0.192 um grid in y, so that the
-# partitions' tracks from M3 to M7 continue the top's.
+# partitions' tracks from M3 to M7 continue the top's. The strip under quadrant 0 is 15 um
+# tall for the fill registers and their buffers. At 7 um its horizontal tracks overflowed in
+# global routing.
 export TOP_WIDTH = 320.256
-export TOP_HEIGHT = 336.384
-export TOP_ADDR_TAG_ORIGIN = 2.304 3.84
+export TOP_HEIGHT = 345.024
+export TOP_ADDR_TAG_ORIGIN = 2.304 12.48
 export TOP_QUADRANT_X = 44.928
-export TOP_QUADRANT_Y = 7.68 91.392 175.104 258.816
+export TOP_QUADRANT_Y = 16.32 100.032 183.744 267.456

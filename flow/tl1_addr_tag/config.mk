@@ -6,6 +6,7 @@ export DESIGN_NICKNAME = tl1_addr_tag
 LEVEL_DIR = $(FLOW_DIR)/tl1_addr_tag
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 
 # FLOORPLAN
@@ -31,5 +32,18 @@ export MAX_ROUTING_LAYER = M6
 # the worst placed path gained 23 ps over 0.60, with the same congestion.
 export PLACE_DENSITY = 0.70
 
+# CLOCK TREE
+# The tap address unit's gates each clock eight registers spread along the column, so a gate
+# drove a subtree of its own and was clocked about 120 ps before its registers, which left
+# its late enable short of the clock. Copies of each gate next to its registers clock them
+# from the leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_GATE_COPIES)
+
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
+
+# FINISHING
+# The kit's SRAM of this size has no layout, so the GDS merge takes it empty.
+export GDS_ALLOW_EMPTY = fakeram7_64x28
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

@@ -32,6 +32,11 @@ export MAX_ROUTING_LAYER = M6
 # leaves room near the banks' SRAM pins for the hold buffers.
 export PLACE_DENSITY = 0.50
 
+# Sign-off asks for a buffer at every port. The inputs that feed logic in the cycle they arrive,
+# and the scan outputs, get one beside their pins after global placement, since
+# DONT_BUFFER_PORTS leaves them bare.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
 

@@ -6,24 +6,27 @@ export DESIGN_NICKNAME = tl1_top
 LEVEL_DIR = $(FLOW_DIR)/tl1_top
 
 # PARTITIONS
-# Abstracts of the placed partitions. Figures at the top are estimates until the partitions
-# are routed.
-export ADDITIONAL_LEFS = $(QUADRANT_ABSTRACT)/tl1_quadrant.lef $(ADDR_TAG_ABSTRACT)/tl1_addr_tag.lef
+# Views of the routed partitions: abstracts, timing models written one corner a session, and
+# their GDS for the merge.
+QUADRANT_VIEWS ?= $(abspath $(FLOW_DIR)/../build/tl1_quadrant/views)
+ADDR_TAG_VIEWS ?= $(abspath $(FLOW_DIR)/../build/tl1_addr_tag/views)
+export ADDITIONAL_LEFS = $(QUADRANT_VIEWS)/tl1_quadrant.lef $(ADDR_TAG_VIEWS)/tl1_addr_tag.lef
 export ADDITIONAL_LIBS =
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
-  $(QUADRANT_ABSTRACT)/tl1_quadrant_slow.lib $(ADDR_TAG_ABSTRACT)/tl1_addr_tag_slow.lib
+  $(QUADRANT_VIEWS)/tl1_quadrant_slow.lib $(ADDR_TAG_VIEWS)/tl1_addr_tag_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
-  $(QUADRANT_ABSTRACT)/tl1_quadrant_fast.lib $(ADDR_TAG_ABSTRACT)/tl1_addr_tag_fast.lib
+  $(QUADRANT_VIEWS)/tl1_quadrant_fast.lib $(ADDR_TAG_VIEWS)/tl1_addr_tag_fast.lib
+export ADDITIONAL_GDS = $(QUADRANT_VIEWS)/tl1_quadrant.gds $(ADDR_TAG_VIEWS)/tl1_addr_tag.gds
 
 # FLOORPLAN
 # The address/tag column stands on both the track grid of the partitions and the site grid of
 # the rows, 8.64 um west of the quadrants.
-export TOP_ADDR_TAG_ORIGIN = 1.728 3.84
+export TOP_ADDR_TAG_ORIGIN = 1.728 12.48
 
-# 5,890 sites by 1,237 rows, which end under the halo above quadrant 3. The address/tag column stands on the west, the quadrants are
+# 5,890 sites by 1,269 rows, which end under the halo above quadrant 3. The address/tag column stands on the west, the quadrants are
 # stacked east of it with plain channels, and the east strip holds the final gather.
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
-export CORE_AREA = 1.08 1.08 319.14 335.07
+export CORE_AREA = 1.08 1.08 319.14 343.71
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export SCAN_CHAINS = 10:clk 11:clk 12:clk 13:pclk
@@ -44,3 +47,9 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_stitch.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
+
+# GLOBAL ROUTE
+# No repair at global route. There the repair buffered 21,000 nets that run into or over the
+# partitions for sharper edges, which no sign-off limit asks for, and global routing then
+# overflowed. Timing is repaired once more after detailed routing, on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1

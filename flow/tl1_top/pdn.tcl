@@ -13,9 +13,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# M7 straps stand on the routing tracks (0.064 um pitch), and each pair leaves only the
+# minimum space between its rails, so that it blocks as few signal tracks as it can.
+add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.096 -pitch 10.752 -offset 2.008 -starts_with GROUND
+
+# The M8 and M9 straps follow the chip's power bumps. Each VDD bump has a VDD strap
+# through its centre, and each VSS bump a VSS strap 6.25 um either side of its centre.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.67 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.67 -starts_with POWER
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

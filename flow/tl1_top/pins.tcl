@@ -37,15 +37,20 @@ place_pin_span [concat {*}[lrange $words 8 15]] east {M4 M6} [expr { $middle + 2
 
 # SOUTH
 # Fill words enter under quadrant 0, each below the SRAM pair of its local bank, so that the
-# strip of fill registers feeds the quadrants straight up. Line requests leave under the
-# address/tag column.
+# strip of fill registers feeds the quadrants straight up. The four quadrants' words of one
+# local bank are interleaved bit by bit, so that each bit enters under the quadrants' own pin
+# for it. With the words side by side, bits ran up to 35 um along the strip, and global
+# routing overflowed there. Line requests leave under the address/tag column.
 set fill_words [bus_slices fill_data 16]
 set bank_west [expr { $quadrant_x + $::env(QUADRANT_BANK_WEST) }]
 set bank_pitch $::env(QUADRANT_BANK_PITCH)
 for { set local 0 } { $local < 4 } { incr local } {
   set ports {}
-  for { set quadrant 0 } { $quadrant < 4 } { incr quadrant } {
-    set ports [concat $ports [lindex $fill_words [expr { 4 * $quadrant + $local }]]]
+  set width [llength [lindex $fill_words $local]]
+  for { set bit 0 } { $bit < $width } { incr bit } {
+    for { set quadrant 0 } { $quadrant < 4 } { incr quadrant } {
+      lappend ports [lindex $fill_words [expr { 4 * $quadrant + $local }] $bit]
+    }
   }
   set west [expr { $bank_west + $local * $bank_pitch + 1.0 }]
   set east [expr { $bank_west + ($local + 1) * $bank_pitch - 1.0 }]

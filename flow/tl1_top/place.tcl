@@ -9,8 +9,10 @@ set stack_east [expr { $::env(TOP_QUADRANT_X) + $::env(QUADRANT_WIDTH) + $keepou
 set stack_south [expr { [lindex $::env(TOP_QUADRANT_Y) 0] - $keepout }]
 
 # A fence holds the registers that match its pattern and the logic private to them: cells
-# whose every load is in the fence, and drivers of output ports fed from the fence. Logic
-# left outside would be pushed beyond the fence, however short its wires.
+# whose every load is in the fence, and drivers of output ports or partition pins fed from
+# the fence. Logic left outside would be pushed beyond the fence, however short its wires.
+# An inverter between a fill register and its quadrant pin, left free, went to the east strip,
+# and the repair then buffered the fill word there and back along a channel.
 proc fence { name boxes pattern } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -58,7 +60,7 @@ proc fence { name boxes pattern } {
           if { [$load isInputSignal] && [$load getInst] != $inst } {
             if { [dict exists $members [$load getInst]] } {
               set outward 1
-            } else {
+            } elseif { ![[[$load getInst] getMaster] isBlock] } {
               set private 0
             }
           }
