@@ -634,11 +634,37 @@ Power grid and IR drop
 ----------------------
 
 Each partition has its own grid from M1 to M6 (M1 and M2 rails, M5 and M6 straps at 5.4 um),
-and its M6 straps are its supply pins. The top adds M7 straps at 10.8 um, which meet the
-partitions' pins without blocking the top's signal tracks, and an M8 and M9 mesh of 1.6 um
-straps at 21.6 um that carries the power. The SRAMs' powers are taken as 2.5 mW for each
-``fakeram_256x64`` and 0.8 mW for each ``fakeram7_64x28``, 86 mW in all. At about 1.6 W/mm2 the die of 0.108 mm2
-draws about 170 mW (estimate), so standard cells take about 85 mW.
+and its M6 straps are its supply pins. The top adds M7 straps that meet these pins, and an M8
+and M9 mesh that carries the power. Signals at the top stop at M7, so M8 and M9 hold only the
+mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - strap width (um)
+     - straps
+   * - M7
+     - vertical
+     - 0.416
+     - a VSS and a VDD strap 0.512 um apart, the pair repeated every 10.752 um
+   * - M8
+     - horizontal
+     - 1.6
+     - VDD and VSS in turn every 6.25 um, 12.5 um between straps of a rail
+   * - M9
+     - vertical
+     - 1.6
+     - VDD and VSS in turn every 6.25 um, 12.5 um between straps of a rail
+
+The M7 straps are centred on routing tracks, and the two straps of a pair leave the least space
+that the rules allow. They block about 10% of the top's M7 tracks. The M9 straps are the
+macro's supply pins.
+
+The SRAMs' powers are taken as 2.5 mW for each ``fakeram_256x64`` and 0.8 mW for each
+``fakeram7_64x28``, 86 mW in all. At about 1.6 W/mm2 the die draws about 170 mW (estimate), so
+standard cells take about 85 mW.
 
 .. list-table::
    :header-rows: 1
@@ -655,21 +681,49 @@ draws about 170 mW (estimate), so standard cells take about 85 mW.
 The levels' drops add, so the limit of 3% is shared out. A partition's own drop is expected at
 about 0.2%, and most of the drop is in the top mesh.
 
-The top is fed over the footprints of the chip's power bumps on M9. Each rail's bumps stand
-50 um apart and have 16 um pads. A bump therefore serves 2,500 um2, about 4.0 mW or 5.7 mA at
-the typical supply of 0.7 V. M9 has 0.4 ohm a square, so a 1.6 um strap has 0.25 ohm per um.
-If that current entered at a single point of one strap, it would leave in two halves along the
-strap, and the 8 um from the pad's centre to its edge would alone drop
-2.85 mA x 0.25 ohm/um x 8 um = 5.7 mV, 0.8% of the supply. A real pad touches every strap of
-its rail under its 16 um square, so we feed the top at points on the M9 straps under each pad.
-Fed at one point a bump, the top reads about 2.7%, over its share. Fed at points on the straps
-under each pad, it reads about 1.3% (both estimates).
+Bump map
+~~~~~~~~
 
-A rail's M9 straps are 20 um apart edge to edge, wider than a pad, so a pad can fall between two
-straps of its rail and feed nothing. The 50 um bump pitch is not a multiple of the 21.6 um strap
-pitch, so on a regular bump grid some pads do. The M9 pitch and offset must therefore be set
-from the chip's bump map, so that every pad covers a strap of its own rail, before the top's
-IR drop is signed off.
+The top is fed from the chip's power bumps, whose pads land on M9. VDD and VSS bumps are
+interleaved: each rail's bumps stand on a square grid of 50 um, and the VSS grid is the VDD grid
+moved by 25 um in both directions. Bumps of opposite rails are therefore 35.4 um apart on the
+diagonals, and rows of VDD and VSS bumps alternate every 25 um. Positions are given in the
+macro's frame. Every copy must stand at the same offset to the chip's bump grid, so that all
+copies see this map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - pad
+     - 16 x 16 um
+   * - VDD bump centres
+     - (10 + 50i, 10 + 50j) um
+   * - VSS bump centres
+     - (35 + 50i, 35 + 50j) um
+   * - bumps whose pad lies wholly on the core
+     - 49 VDD (7 columns of 7), 42 VSS (6 columns of 7)
+
+A bump serves 2,500 um2 of its rail, about 4.0 mW or 5.7 mA at the typical supply of 0.7 V.
+M9 has 0.4 ohm a square, so a 1.6 um strap has 0.25 ohm per um. If that current entered one
+strap at a single point, the 8 um from the pad's centre to its edge would alone drop
+2.85 mA x 0.25 ohm/um x 8 um = 5.7 mV, 0.8% of the supply. A real pad touches every strap of
+its rail under its square, so the IR-drop analysis feeds the top at points 2 um apart along each
+M9 strap of the pad's rail under each pad.
+
+The M8 and M9 straps are placed from the map. Each VSS bump has a VSS strap through its centre,
+and each VDD bump has a VDD strap 6.25 um to either side, on both layers. Every VSS pad thus
+covers one VSS strap on M9 and every VDD pad two VDD straps, with 0.95 um to spare at the outer
+edges. VDD takes the two straps because that lowers the larger of the two drops. The feed points
+are generated from the map and the grid, and their generator fails if a pad covers no strap of
+its rail.
+
+Fed at the points under each pad, the placed top reads 0.62% on VDD and 1.00% on VSS at 170 mW,
+and 0.80% and 1.05% with the quadrants at the 50.4 mW of their own sign-off. Fed at one point a
+bump, it reads 1.30% and 1.21% at 170 mW (run record Top power grid, all estimates). The worst
+VSS drop is at the address/tag partition, which has a single column of VSS bumps (x = 35 um)
+over its east edge.
 
 Targets
 -------

@@ -1,4 +1,4 @@
-include = "signoff/tl1_top.limits.toml"
+include = ["signoff/tl1_top.limits.toml", "signoff/tl1_top.sources.toml"]
 design = "designs/tl1_top.json"
 
 [files]

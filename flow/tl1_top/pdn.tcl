@@ -18,8 +18,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # minimum space between its rails, so that it blocks as few signal tracks as it can.
 add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.096 -pitch 10.752 -offset 2.008 -starts_with GROUND
 
-# The M8 and M9 straps follow the chip's power bumps. Each VDD bump has a VDD strap
-# through its centre, and each VSS bump a VSS strap 6.25 um either side of its centre.
+# The M8 and M9 straps follow the chip's power bumps. Each VSS bump has a VSS strap
+# through its centre, and each VDD bump a VDD strap 6.25 um to either side of its centre.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.67 -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.67 -starts_with POWER
 
