@@ -9,13 +9,6 @@ FLOW_THREADS_tl1_addr_tag = 4
 FLOW_THREADS_tl1_top = 4
 flow_threads = $(or $(FLOW_THREADS_$1),$(FLOW_THREADS))
 
-# Layout may swap the address/tag partition's cells to SLVT. Synthesis maps to RVT and LVT, and
-# without SLVT the clock-gate enables of the tap address unit and its stage 1 products stayed
-# 14 to 36 ps short after routing. With it, 23% of its cells are SLVT, under the 32% that the
-# specification allows. The list goes on the flow's command line, since the platform adds each
-# flavour's cell LEF only for a list given there.
-FLOW_VT_tl1_addr_tag = RVT LVT SLVT
-
 # Each level reads its netlist and flow constraints, and builds under build/LEVEL. Any of
 # these may be given per level on the command line, for a trial in a scratch folder.
 flow_work = $(or $(FLOW_WORK_$1),$(PROJECT_DIR)/build/$1)
@@ -39,7 +32,6 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(call flow_work,$1) \
 	OPENROAD_EXE=$(PNR_TOOL) \
 	NUM_CORES=$(call flow_threads,$1) \
-	$(if $(FLOW_VT_$1),ASAP7_USE_VT='$(FLOW_VT_$1)') \
 	SYNTH_NETLIST_FILES=$(call flow_netlist,$1) \
 	SDC_FILE=$(call flow_results,$1)/1_2_yosys.sdc \
 	FLOW_SDC_SOURCE=$(call flow_sdc,$1) \
@@ -52,7 +44,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # STAGE INPUTS
 # Placement and the routing stages are redone when the content of what they read changes,
 # through the project's content stamps. A level's own folder counts for both.
-flow_config = $(FLOW_MK_DIR)/common.mk $(FLOW_MK_DIR)/geometry.mk $(wildcard $(FLOW_MK_DIR)/$1/*) \
+flow_config = $(FLOW_MK_DIR)/flow.mk $(FLOW_MK_DIR)/common.mk $(FLOW_MK_DIR)/geometry.mk $(wildcard $(FLOW_MK_DIR)/$1/*) \
 	$(sort $(call flow_sdc,$1) $(wildcard $(PROJECT_DIR)/constraints/$1.*.sdc))
 FLOW_PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/scripts/, set_rc.tcl check_constraints.tcl scan_swap.tcl \
 	pdn_partition.tcl pin_util.tcl place_settings.tcl scan_stitch.tcl port_buffers.tcl place_checks.tcl \
@@ -105,7 +97,10 @@ $(call flow_results,$1)/3_place.inputs: STAGE_INPUTS = $(call flow_results,$1)/1
 	$(call flow_results,$1)/1_2_yosys.sdc $(call flow_config,$1) $(FLOW_PLACE_SCRIPTS)
 $(call flow_results,$1)/3_place.inputs: $(call flow_results,$1)/1_2_yosys.v $(call flow_results,$1)/1_2_yosys.sdc
 
+# The synthesis database is made again too, since it holds the cell LEFs that the settings
+# name, and later stages read no others.
 $(call flow_results,$1)/3_place.odb: $(call flow_results,$1)/3_place.inputs
+	rm -f $(call flow_results,$1)/1_synth.*
 	$(call flow_make,$1) clean_floorplan clean_place
 	$(call flow_make,$1) place
 
@@ -211,12 +206,9 @@ endef
 
 $(foreach level,tl1_quadrant tl1_addr_tag tl1_top,$(eval $(call flow_level,$(level))))
 
-floorplan-tl1_top place-tl1_top: \
-	$(call flow_abstract,tl1_quadrant)/tl1_quadrant.lef \
-	$(call flow_abstract,tl1_addr_tag)/tl1_addr_tag.lef
-
-# The top's stamped stages are built on the views of the routed partitions.
+# The top's stages are built on the views of the routed partitions.
 FLOW_PARTITION_VIEWS = $(foreach level,tl1_quadrant tl1_addr_tag, \
 	$(addprefix $(call flow_views,$(level))/$(level),.lef .gds _slow.lib _typical.lib _fast.lib))
+floorplan-tl1_top place-tl1_top: $(FLOW_PARTITION_VIEWS)
 $(call flow_results,tl1_top)/3_place.inputs: STAGE_INPUTS += $(FLOW_PARTITION_VIEWS)
 $(call flow_results,tl1_top)/3_place.inputs: $(FLOW_PARTITION_VIEWS)

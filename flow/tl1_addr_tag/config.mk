@@ -7,6 +7,12 @@ LEVEL_DIR = $(FLOW_DIR)/tl1_addr_tag
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 
+# LIBRARIES
+# Layout may swap cells to SLVT. Synthesis maps to RVT and LVT, and without SLVT the clock-gate
+# enables of the tap address unit and its stage 1 products stayed 14 to 36 ps short after
+# routing. With it, 23% of the cells are SLVT, under the 32% that the specification allows.
+export ASAP7_USE_VT = RVT LVT SLVT
+
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 
 # FLOORPLAN
