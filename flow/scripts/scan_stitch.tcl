@@ -170,6 +170,10 @@ dict for {clock indices} $chains_of_clock {
           odb::dbInst_destroy [$iterm getInst]
         }
         odb::dbNet_destroy $tie_net
+      } elseif { [$tie_net getName] == [$scan_out getName] } {
+        # Synthesis may hang other constant loads on the port's tie net, which keeps the port's
+        # name. Renamed, the netlist no longer drives the port from both the tie and the chain.
+        $tie_net rename "scan_out_tie_$index"
       }
     }
     $scan_out connect $previous
