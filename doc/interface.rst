@@ -187,11 +187,78 @@ Latency and throughput:
   ``texel_out_valid`` high at edge n + 10, which is the first edge where the filter can take it.
 - With every line present, no tag-bank or data-bank conflict and ``texel_out_ready`` high, the
   cache accepts and returns one quad every cycle.
-- A tag-bank conflict (two or more distinct lines of one quad in one tag bank) costs one cycle
-  for each extra line in the busiest tag bank. A data-bank conflict (two or more distinct words
-  of one quad in one data bank) costs one cycle for each extra word in the busiest bank.
+- A quad with a tag-bank or data-bank conflict takes longer, by the rules below.
 - A quad whose lines include more lines of one set than the set's two ways is looked up in
   two passes.
+
+Conflict costs
+~~~~~~~~~~~~~~
+
+The tag bank of a line is bits 1:0 of its line address. The data bank of a texel is bits 6:3 of
+its byte offset in the line, so that a data bank holds one 64-bit word of each line. A quad has
+a tag-bank conflict when two or more of its lines are in one tag bank, and a data-bank conflict
+when two or more distinct words of it are in one data bank. W is the number of words in the
+quad's busiest data bank, and L the number of lines in its busiest tag bank.
+
+The lines of a quad are looked up over C cycles. In each cycle every tag bank looks up at most
+one line, taking its lines in the order of the lowest-numbered pixel that reads each of them.
+Within a cycle the tag banks are taken in order 0 to 3, and a line is held to the next cycle
+when one of its words is in a data bank that a line looked up earlier in the cycle reads. Each
+cycle after the first adds one to ``TAG_CONFLICT_CYCLES`` if a tag bank has two or more of the
+quad's lines left at its start, and one to ``BANK_CONFLICT_CYCLES`` otherwise.
+
+C is at least the larger of L and W, and equals L when the quad has no data-bank conflict. It
+can exceed W. Three lines in separate tag banks, of which each two share a data bank that the
+third does not read, take three cycles with W = 2.
+
+For quads on present lines, looked up in one pass, with ``texel_out_ready`` high:
+
+- A quad accepted at edge n into an empty pipeline gives ``texel_out_valid`` high at edge
+  n + 8 + C + W. The words of the busiest data bank are collected one a cycle, so every extra
+  word costs a cycle on top of the extra lookup cycles.
+- Each data bank has a request queue of ``QUEUE_DEPTH`` entries (8 by default). A quad takes
+  one entry for each of its words in the bank at the edge at which its lookup starts (n + 3
+  for a quad alone). A later quad can take the entries from C + W + 5 cycles after that edge.
+- Quads with the same C and W, offered in every cycle from an empty pipeline, return at least
+  one every P = max(C, (C + W + 5) / K) cycles, where K is ``QUEUE_DEPTH`` / W rounded down,
+  the number of such quads whose entries fit in one queue. The last of N such quads returns at
+  most (N - 1) P cycles after the first.
+
+At the default depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quad
+     - C
+     - W
+     - edges from acceptance to ``texel_out_valid``, alone
+     - P, cycles per quad
+   * - no conflict
+     - 1
+     - 1
+     - 10
+     - 1
+   * - L lines in one tag bank, no data-bank conflict
+     - L
+     - 1
+     - 9 + L
+     - L
+   * - two words in a data bank, C = W
+     - 2
+     - 2
+     - 12
+     - 2.25
+   * - three words in a data bank, C = W
+     - 3
+     - 3
+     - 14
+     - 5.5
+   * - four words in a data bank, C = W
+     - 4
+     - 4
+     - 16
+     - 6.5
 
 Line request
 ------------

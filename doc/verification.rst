@@ -142,16 +142,25 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
        edges, 32-bit texel (4, 0), two to four lines in one tag bank, two and four words in
        one data bank, quads with four lines of one set, addresses that wrap. The
        bench's texels must equal the model's. The quads go three times: with misses and random
-       fills, back to back with a one-cycle memory side, and with output stalls. Then streams
-       of 40 repeated quads on present lines with four and two lines in one tag bank and with
-       two and four words in each data bank, whose conflict counters must rise by exactly one
-       per extra line or word and quad, and whose returns must be spaced by that many cycles.
+       fills, back to back with a one-cycle memory side, and with output stalls. Then seven
+       conflict cases on present lines: four and two lines in one tag bank, two, three and
+       four words in each data bank, three lines in separate tag banks that share data banks
+       in pairs, and a 32-bit quad with both kinds of conflict. Each quad goes once alone and
+       must give ``texel_out_valid`` first at edge n + 8 + C + W (*Trnava-TL1 interface*,
+       Conflict costs). It then goes 40 times back to back, and the last return may come at
+       most 39 P cycles after the first. Both
+       conflict counters must rise by exactly the quad's extra lookup cycles of their kind, 41
+       times.
      - R8, R2, R3, conflict costs
    * - misses
      - ``+test=misses``
      - 500 random quads with fills after 1 to 120 cycles in random order, 500 with fills in
        the cycle after the request, and a magnified stream whose misses take 250 to 400 cycles,
-       which must hold ``quad_in_ready`` low for at least 50 cycles.
+       which must hold ``quad_in_ready`` low for at least 50 cycles. Then 1,500 rounds of two to
+       seven quads that each read all sixteen words of one line: two present lines whose slots
+       differ only in bit 6, in random order, and one fresh line of another tag bank, fetched
+       with a one-cycle memory side. The fill writes leave two ready entries in a queue now
+       and then, which the conflict pick must not serve with one read.
      - R1, R9, S3
    * - stalls
      - ``+test=stalls``
@@ -190,12 +199,14 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
    * - apb
      - ``+test=apb``
      - ``ID``, ``CTRL``, ``STATUS`` at reset, writes to ``CTRL`` and to read-only registers,
-       ``paddr[1:0]`` ignored, six unmapped addresses. A directed case gives ``QUADS`` 4,
+       ``paddr[1:0]`` ignored, six unmapped addresses, and back-to-back reads that keep
+       ``apb_psel`` high between transfers. A directed case gives ``QUADS`` 4,
        ``LINE_HITS`` 1, ``LINE_MISSES`` 2, ``PENDING_HITS`` 1, ``FILLS`` 2, ``STALE_FILLS`` 0,
        both conflict counters 0 and ``OUTPUT_STALL_CYCLES`` 7. Two stale fills (one on a
        present line, which must keep its texels), ``STATUS.STALE_FILL`` and its W1C. Counter
        reads during a 500-cycle core reset end with ``apb_pslverr``, ``STATUS.CORE_RESET`` is
-       set, and the reset clears ``STALE_FILL`` and the counters but not ``CTRL``.
+       set, ``CTRL`` can be written, and the reset clears ``STALE_FILL`` and the counters but
+       not ``CTRL``.
      - R5, register map
    * - miss_cases
      - ``+test=miss_cases``

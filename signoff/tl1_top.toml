@@ -116,3 +116,9 @@ reason = "the scan flops and all fourteen chains are put in during layout, and t
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "tl1_counters"
+text = ["read_select < 4'(COUNTERS)"]
+reason = "the APB side loads read_select only from the nine counter addresses, as 0 to 8, so the select is always below COUNTERS and the zero arm is never taken"

@@ -253,11 +253,12 @@ module tl1_tb;
     end
   end
 
-  // Ends early, with aborted set, when presetn falls during the transfer.
+  // Ends early, with aborted set, when presetn falls during the transfer. With hold_select the transfer ends with
+  // apb_psel still high, and the next one must start at once with its setup cycle.
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output logic error, output int cycles,
-                              output logic aborted);
-    @(negedge pclk);
+                              output logic aborted, input logic hold_select = 1'b0);
+    if (!apb_psel) @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -284,7 +285,7 @@ module tl1_tb;
       if (cycles > 4 * COUNTER_READ_PCLK) fail($sformatf("APB transfer to 0x%03h gets no apb_pready", address));
     end
     @(negedge pclk);
-    apb_psel = 1'b0;
+    apb_psel = hold_select && !aborted;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
   endtask
@@ -297,10 +298,11 @@ module tl1_tb;
     return address[11:2] inside {ADDR_CTRL[11:2], ADDR_STATUS[11:2], ADDR_ID[11:2]} || is_counter(address);
   endfunction
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error);
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output logic error,
+                          input logic hold_select = 1'b0);
     int cycles;
     logic aborted;
-    apb_transfer(1'b0, address, '0, data, error, cycles, aborted);
+    apb_transfer(1'b0, address, '0, data, error, cycles, aborted, hold_select);
     if (aborted) fail($sformatf("APB read of 0x%03h cut short by an APB reset", address));
     if (address[11:2] inside {ADDR_CTRL[11:2], ADDR_STATUS[11:2], ADDR_ID[11:2]} && cycles != 2) begin
       fail($sformatf("APB read of 0x%03h took %0d pclk cycles, expected 2 (no wait state)", address, cycles));
@@ -516,17 +518,17 @@ module tl1_tb;
     performance_misses++;
   endtask
 
-  // Hit latency of an empty pipeline
-  task automatic check_hit_latency(input quad_t quad);
+  // Latency of a quad alone in an empty pipeline
+  task automatic check_latency(input string name, input quad_t quad, input int latency);
     wait_idle(30);
     out_ready_percent = 100;
     push(quad);
     do @(posedge clk); while (!(quad_in_valid && quad_in_ready));
-    for (int edge_index = 1; edge_index <= HIT_LATENCY; edge_index++) begin
+    for (int edge_index = 1; edge_index <= latency; edge_index++) begin
       @(posedge clk);
-      if (texel_out_valid !== (edge_index == HIT_LATENCY)) begin
-        fail($sformatf("hit latency: texel_out_valid %0d at edge n+%0d, expected high first at edge n+%0d", texel_out_valid,
-                       edge_index, HIT_LATENCY));
+      if (texel_out_valid !== (edge_index == latency)) begin
+        fail($sformatf("%s: texel_out_valid %0d at edge n+%0d, expected high first at edge n+%0d", name, texel_out_valid,
+                       edge_index, latency));
       end
     end
     wait_idle();
@@ -548,7 +550,7 @@ module tl1_tb;
     expect_counter(ADDR_LINE_MISSES, 64, "LINE_MISSES after the warm-up");
 
     progress("workload: hit latency");
-    check_hit_latency(line_quad(WORKLOAD_BASE, 13'd4, 1'b1, 3, 5, 4));
+    check_latency("hit latency", line_quad(WORKLOAD_BASE, 13'd4, 1'b1, 3, 5, 4), HIT_LATENCY);
 
     progress("workload: all-hit stream");
     feed_gap_percent = 0;
@@ -656,6 +658,84 @@ module tl1_tb;
     if (offers_waiting - earlier < 50) begin
       fail($sformatf("magnified stream: quad_in_ready low for only %0d cycles of offers", offers_waiting - earlier));
     end
+    progress("misses: two slots one bit apart in every data bank, with fills under way");
+    bank_pressure(1500);
+    progress("misses: fill writes against arrivals");
+    fill_against_arrivals();
+  endtask
+
+  // A tile quad reads all sixteen words of one line
+  function automatic quad_t tile_quad(int x, int y);
+    return same_set_quad(x, y, x + 2, y, x, y + 2, x + 2, y + 2);
+  endfunction
+
+  // Lines (0, 0) and (256, 0) lie in sets 0 and 32 of tag bank 0, so that their slots differ only in bit 6. Every
+  // data bank reads them in random turns while fresh lines of tag bank 1 are fetched. A fill write that defers a
+  // pick leaves two ready entries in a queue, now and then one of each slot, which the pick must keep apart. Such
+  // pairs are rare for any one pair of entries, hence the long stream.
+  task automatic bank_pressure(input int rounds);
+    set_memory(1'b1, 0, 0, 100);
+    feed_gap_percent = 0;
+    out_ready_percent = 100;
+    invalidate_all();
+    push(tile_quad(0, 0));
+    push(tile_quad(256, 0));
+    wait_idle();
+    for (int index = 1; index <= rounds; index++) begin
+      int length;
+      int miss_at;
+      length = random_range(2, 7);
+      miss_at = random_range(0, length - 1);
+      for (int position = 0; position < length; position++) begin
+        if (position == miss_at) push(tile_quad(8 * index + 4, 8 * index));
+        else push(tile_quad(256 * int'(random_below(2)), 0));
+      end
+    end
+    check_counters();
+  endtask
+
+  // One-pixel quad at texel (x, y)
+  function automatic quad_t pixel_at(int x, int y);
+    return same_set_quad(x, y, x, y, x, y, x, y);
+  endfunction
+
+  // A miss on fresh line n of tag bank 3, then eight hits that take the queues of other data banks entry by entry,
+  // alternating between line P (texel (0, 0)) and a partner whose slot differs from P's in one bit. The fill delay
+  // moves the miss's fill write, which defers one pick, along the queue, so that two neighbouring entries are ready
+  // together, each pair in both orders of the two slots.
+  task automatic fill_against_arrivals();
+    int partner_x [5];
+    int partner_y [5];
+    int fresh;
+    partner_x = '{4, 0, 256, 8, 8};        // slot bits 7, 8, 6, 1 and 0 (the other way of P's set)
+    partner_y = '{0, 4, 0, 0, 8};
+    fresh = 0;
+    feed_gap_percent = 0;
+    out_ready_percent = 100;
+    invalidate_all();
+    set_memory(1'b1, 0, 0, 100);
+    push(pixel_at(0, 0));
+    foreach (partner_x[partner]) push(pixel_at(partner_x[partner], partner_y[partner]));
+    wait_idle();
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      int dx;
+      int dy;
+      dx = 2 * (quarter % 2);
+      dy = 2 * (quarter / 2);
+      foreach (partner_x[partner]) begin
+        for (int run = 0; run < 26; run++) begin
+          fresh++;
+          set_memory(1'b0, run / 2, run / 2, 100);
+          push(pixel_at(8 * fresh + 6 - dx, 8 * (fresh % 3) + 6 - dy));
+          for (int hit = 0; hit < 8; hit++) begin
+            if ((hit + run) % 2 == 0) push(pixel_at(dx, dy));
+            else push(pixel_at(partner_x[partner] + dx, partner_y[partner] + dy));
+          end
+          wait_idle(4);
+        end
+      end
+    end
+    check_counters();
   endtask
 
   task automatic run_stalls();
@@ -966,6 +1046,14 @@ module tl1_tb;
     expect_counter(ADDR_OUTPUT_STALL_CYCLES, 7, "OUTPUT_STALL_CYCLES");
     check_counters();
 
+    progress("apb: back-to-back transfers");
+    apb_read(ADDR_QUADS, data, error, 1'b1);
+    if (error || data != 4) fail($sformatf("first of two back-to-back reads: QUADS %0d pslverr %0d", data, error));
+    apb_read(ADDR_LINE_MISSES, data, error, 1'b1);
+    if (error || data != 2) fail($sformatf("second of two back-to-back reads: LINE_MISSES %0d pslverr %0d", data, error));
+    apb_read(ADDR_ID, data, error);
+    if (error || data != ID_VALUE) fail($sformatf("ID read after back-to-back reads: 0x%08h pslverr %0d", data, error));
+
     progress("apb: stale fills");
     stale_slot = slot_a;
     stale_orders++;
@@ -1001,6 +1089,9 @@ module tl1_tb;
         apb_read(ADDR_LINE_HITS, data, error);
         if (!error) fail("counter read during a core reset ended without pslverr");
         expect_status(STATUS_CORE_RESET, 1'b1, "STATUS.CORE_RESET during a core reset");
+        apb_write(ADDR_CTRL, 32'h0);
+        expect_register(ADDR_CTRL, 32'h0, 32'h3, "CTRL written during a core reset");
+        apb_write(ADDR_CTRL, 32'h1);
         expect_register(ADDR_CTRL, 32'h1, 32'h3, "CTRL during a core reset");
         if (rst_n) fail("core reset ended before the reads");
       end
@@ -1076,13 +1167,15 @@ module tl1_tb;
   // Forty one-pixel hits on present lines of other sets, with a miss on a fresh line every fourth quad, so that the
   // data banks of the chosen half hold ready, unserved entries.
   task automatic push_backlog(input int half);
+    push_backlog_at(2 * half, 2 * half);
+  endtask
+
+  // The same at texel offset (dx, dy) in the lines, which selects the quarter of the data banks
+  task automatic push_backlog_at(input int dx, input int dy);
     for (int index = 1; index <= 40; index++) begin
       int x;
-      int y;
       x = index % 4 == 0 ? 8 * index + 4 : 8 * index;
-      y = 0;
-      push(same_set_quad(x + 2 * half, y + 2 * half, x + 2 * half, y + 2 * half, x + 2 * half, y + 2 * half,
-                         x + 2 * half, y + 2 * half));
+      push(same_set_quad(x + dx, dy, x + dx, dy, x + dx, dy, x + dx, dy));
     end
   endtask
 
@@ -1176,19 +1269,27 @@ module tl1_tb;
     push(same_set_quad(2, 2, 2, 2, 2, 2, 2, 2));
     check_counters();
 
-    progress("miss_cases: TL1-MISS-c2, arrival compare");
-    invalidate_all();
-    load_backlog_lines();
-    push(same_set_quad(0, 0, 0, 0, 0, 0, 0, 0));
-    push(same_set_quad(8, 8, 8, 8, 8, 8, 8, 8));
-    wait_idle();
-    push_backlog(1);
-    push(same_set_quad(2, 2, 2, 2, 2, 2, 2, 2));
-    push(same_set_quad(16, 16, 16, 16, 16, 16, 16, 16));
-    expect_request(line_c, "TL1-MISS-c2", slot_c);
-    wait_fill(slot_c, 3000);
-    push(same_set_quad(18, 18, 18, 18, 18, 18, 18, 18));
-    check_counters();
+    // The recipe reads the words of A, C and the backlog at one offset and the miss on C at the opposite one, and
+    // goes once for each quarter of the data banks.
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      int dx;
+      int dy;
+      dx = quarter == 0 || quarter == 2 ? 2 : 0;
+      dy = quarter == 0 || quarter == 3 ? 2 : 0;
+      progress($sformatf("miss_cases: TL1-MISS-c2, arrival compare, words at offset (%0d, %0d)", dx, dy));
+      invalidate_all();
+      load_backlog_lines();
+      push(same_set_quad(0, 0, 0, 0, 0, 0, 0, 0));
+      push(same_set_quad(8, 8, 8, 8, 8, 8, 8, 8));
+      wait_idle();
+      push_backlog_at(dx, dy);
+      push(same_set_quad(dx, dy, dx, dy, dx, dy, dx, dy));
+      push(same_set_quad(18 - dx, 18 - dy, 18 - dx, 18 - dy, 18 - dx, 18 - dy, 18 - dx, 18 - dy));
+      expect_request(line_c, "TL1-MISS-c2", slot_c);
+      wait_fill(slot_c, 3000);
+      push(same_set_quad(16 + dx, 16 + dy, 16 + dx, 16 + dy, 16 + dx, 16 + dy, 16 + dx, 16 + dy));
+      check_counters();
+    end
 
     progress("miss_cases: TL1-MISS-c1, fills only into empty buffers");
     invalidate_all();
@@ -1243,8 +1344,13 @@ module tl1_tb;
     check_counters();
   endtask
 
-  // Repeated quad on present lines
-  task automatic conflict_stream(input string name, input quad_t quad, input int tag_cycles, input int bank_cycles);
+  // Quad on present lines, alone and then repeated
+  task automatic conflict_case(input string name, input quad_t quad, input int tag_cycles, input int bank_cycles,
+                               input int words);
+    localparam int STREAM = 40;
+    int lookup_cycles;
+    int per_queue;
+    int hold;
     int tag_before;
     int bank_before;
     int tag_after;
@@ -1253,11 +1359,16 @@ module tl1_tb;
     longint first_cycle;
     longint last_cycle;
     int span;
-    localparam int STREAM = 40;
+    int bound;
+    lookup_cycles = 1 + tag_cycles + bank_cycles;
+    per_queue = QUEUE_DEPTH / words;
+    hold = ENTRY_CYCLES + lookup_cycles - 1 + words - 1;
     push(quad);
     wait_idle();
     read_counter(ADDR_TAG_CONFLICT_CYCLES, tag_before);
     read_counter(ADDR_BANK_CONFLICT_CYCLES, bank_before);
+    check_latency($sformatf("%s, alone", name), quad, HIT_LATENCY + lookup_cycles - 1 + words - 1);
+
     first_return = quads_returned;
     for (int index = 0; index < STREAM; index++) push(quad);
     while (quads_returned < first_return + 1) @(negedge clk);
@@ -1267,17 +1378,22 @@ module tl1_tb;
     wait_idle();
     read_counter(ADDR_TAG_CONFLICT_CYCLES, tag_after);
     read_counter(ADDR_BANK_CONFLICT_CYCLES, bank_after);
-    if (tag_after - tag_before != STREAM * tag_cycles) begin
-      fail($sformatf("%s: TAG_CONFLICT_CYCLES rose by %0d, expected %0d", name, tag_after - tag_before, STREAM * tag_cycles));
+    if (tag_after - tag_before != (STREAM + 1) * tag_cycles) begin
+      fail($sformatf("%s: TAG_CONFLICT_CYCLES rose by %0d, expected %0d", name, tag_after - tag_before,
+                     (STREAM + 1) * tag_cycles));
     end
-    if (bank_after - bank_before != STREAM * bank_cycles) begin
+    if (bank_after - bank_before != (STREAM + 1) * bank_cycles) begin
       fail($sformatf("%s: BANK_CONFLICT_CYCLES rose by %0d, expected %0d", name, bank_after - bank_before,
-                     STREAM * bank_cycles));
+                     (STREAM + 1) * bank_cycles));
     end
+
+    // One quad every max(C, hold / per_queue) cycles, compared in units of 1 / per_queue cycle
     span = int'(last_cycle - first_cycle);
-    if (span != (STREAM - 1) * (1 + tag_cycles + bank_cycles)) begin
-      performance_miss($sformatf("%s: %0d quads returned over %0d cycles, expected %0d", name, STREAM, span + 1,
-                                 (STREAM - 1) * (1 + tag_cycles + bank_cycles) + 1));
+    bound = (STREAM - 1) * (lookup_cycles * per_queue > hold ? lookup_cycles * per_queue : hold);
+    progress($sformatf("%s: %0d quads returned over %0d cycles, bound %0d", name, STREAM, span + 1, bound / per_queue + 1));
+    if (span * per_queue > bound) begin
+      performance_miss($sformatf("%s: %0d quads returned over %0d cycles, at most %0d allowed", name, STREAM, span + 1,
+                                 bound / per_queue + 1));
     end
   endtask
 
@@ -1287,10 +1403,15 @@ module tl1_tb;
     set_memory(1'b1, 0, 0, 100);
     feed_gap_percent = 0;
     out_ready_percent = 100;
-    conflict_stream("four lines in one tag bank", same_set_quad(0, 0, 10, 0, 16, 2, 26, 2), 3, 0);
-    conflict_stream("two lines in one tag bank", same_set_quad(0, 0, 10, 0, 0, 0, 10, 0), 1, 0);
-    conflict_stream("two words in each data bank", same_set_quad(0, 0, 4, 0, 0, 0, 4, 0), 0, 1);
-    conflict_stream("four words in each data bank", same_set_quad(0, 0, 4, 0, 0, 4, 4, 4), 0, 3);
+    conflict_case("four lines in one tag bank", same_set_quad(0, 0, 10, 0, 16, 2, 26, 2), 3, 0, 1);
+    conflict_case("two lines in one tag bank", same_set_quad(0, 0, 10, 0, 0, 0, 10, 0), 1, 0, 1);
+    conflict_case("two words in each data bank", same_set_quad(0, 0, 4, 0, 0, 0, 4, 0), 0, 1, 2);
+    conflict_case("three words in each data bank", same_set_quad(0, 0, 4, 0, 0, 4, 0, 0), 0, 2, 3);
+    conflict_case("four words in each data bank", same_set_quad(0, 0, 4, 0, 0, 4, 4, 4), 0, 3, 4);
+    // Lines A, B and C in separate tag banks share data banks in pairs, so each is looked up in a cycle of its own
+    conflict_case("three lines sharing data banks in pairs", same_set_quad(6, 8, 4, 9, 0, 3, 3, 4), 0, 2, 2);
+    conflict_case("32-bit texels, both conflicts",
+                  pixel_quad(16'd15, 16'd7, 16'd15, 16'd1, 16'd16, 16'd4, 16'd29, 16'd14, 31'h0, 13'd64, 1'b0), 1, 1, 2);
     check_counters();
   endtask
 

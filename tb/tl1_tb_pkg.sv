@@ -27,6 +27,8 @@ package tl1_tb_pkg;
 
   // CONTRACT FIGURES
   localparam int HIT_LATENCY = 10;
+  localparam int QUEUE_DEPTH = 8;                 // default of tl1_top, which the bench keeps
+  localparam int ENTRY_CYCLES = 7;                // queue entry of a conflict-free quad, from its lookup to the next
   localparam int READY_AFTER_RESET = 80;
   localparam int TAG_CLEAR_CYCLES = 64;
   localparam int INVALIDATE_LOW_CYCLES = 40;      // shorter than the tag clear, longer than any stall of a hit stream
