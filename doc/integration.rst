@@ -126,7 +126,7 @@ Pins and edges
 The budgets are the part of the cycle that lies outside the macro. An input budget is the
 latest arrival after the ``clk`` edge (``pclk`` for APB), and an output budget is the time left
 to the receiving register. The macro was timed with a ``BUFx4`` driving each input and 10 fF on
-each output. The north edge carries no pin in the base revision. The die is 320.256 x 336.384 um.
+each output. The north edge carries no pin in the base revision. The die is 320.256 x 345.024 um.
 
 Clocks and resets
 -----------------
@@ -206,9 +206,11 @@ are on a 50 um pitch with 16 um pads, and the IR-drop analysis feeds the mesh at
 the M9 straps under each pad, as a bump does. The chip must not route signals on M8 or M9 over
 the macro.
 
-A rail's M9 straps are 21.6 um apart, and 20 um edge to edge, wider than a pad. Every pad must
-therefore cover a strap of its own rail. The chip team supplies the bump map over the macro, and
-the M9 pitch and offset are set from it before the top's IR drop is signed off.
+The M9 straps alternate VDD and VSS every 6.25 um, so a rail's straps are 12.5 um apart. The
+bump map of the specification (VDD bumps at (10 + 50i, 10 + 50j) um and VSS bumps at
+(35 + 50i, 35 + 50j) um in the macro's frame) puts a strap of its own rail under every pad. A
+chip whose bump map differs must move the M8 and M9 straps and generate the feed points again
+with ``scripts/bump_sources.py`` before the top's IR drop is signed off.
 
 .. list-table::
    :header-rows: 1

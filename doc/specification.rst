@@ -495,7 +495,7 @@ the east face at each quadrant's height, and line requests leave the south end.
 Top
 ~~~
 
-The die is 320.256 x 336.384 um (aspect 1.05). Data flows west to east. Each quadrant takes its
+The die is 320.256 x 345.024 um (aspect 1.08). Data flows west to east. Each quadrant takes its
 requests on its west face from the column and delivers its gather on its east face into the east
 strip. The partitions route M1 to M6 and the top routes to M7, which is vertical, so no top
 wire can cross a partition from west to east. Fill data enters at the south edge, is registered
@@ -509,33 +509,35 @@ in the south strip, and runs north over the quadrants on M7 to each quadrant's s
      - y (um)
      - contents
    * - ``u_addr_tag``
-     - 2.30 to 36.86
-     - 3.84 to 294.72
+     - 1.73 to 36.29
+     - 12.48 to 303.36
      - address/tag partition
    * - north-west block
-     - 2.30 to 36.86
-     - 302.8 to 335.1
+     - 1.73 to 36.29
+     - 311.4 to 343.7
      - quad-in queue, APB slave, synchronizers
    * - ``u_quadrant0`` to ``u_quadrant3``
      - 44.93 to 277.13
-     - from 7.68, 91.39, 175.10 and 258.82, each 75.6 high
+     - from 16.32, 100.03, 183.74 and 267.46, each 75.6 high
      - quadrants, all in R0
    * - south strip
-     - 36.86 to 277.13
-     - 1.1 to 7.68
+     - 36.29 to 277.13
+     - 1.1 to 16.32
      - fill port register, line-request register at its west end, counters
    * - east strip
      - 285.2 to 319.2
-     - 1.1 to 335.3
+     - 1.1 to 343.7
      - final gather, return staging, texel output register and skid buffer, metadata queue,
        collector
 
 Partition origins lie on a grid of 0.576 um in x and 0.192 um in y, the least common multiples
 of the track pitches from M3 to M7, so that the partitions' tracks continue the top's. The widths
-add up as 2.30 + 34.56 + 8.06 + 232.2 + 43.13 = 320.256 um, and the heights as
-7.68 + 4 x 75.6 + 3 x 8.11 + 1.97 = 336.384 um. The partitions cover 80,270 um2, 75% of the die.
+add up as 1.73 + 34.56 + 8.64 + 232.2 + 43.13 = 320.256 um, and the heights as
+16.32 + 4 x 75.6 + 3 x 8.11 + 1.97 = 345.024 um. The partitions cover 80,270 um2, 73% of the die.
+The south strip is 15 um tall for the fill registers, their inverters and buffers. At 7.68 um
+its horizontal tracks overflowed in global routing (run record Top, first routed layout).
 
-Plain channels are 8.06 um (column to quadrants) and 8.11 um (between quadrants), under the limit
+Plain channels are 8.64 um (column to quadrants) and 8.11 um (between quadrants), under the limit
 of 12 um. The large buses cross the channels rather than run along them, so a channel's width
 is set by pin access and the keep-out around each partition, and about 4 um are left for
 repeaters if the first route needs them.

@@ -53,3 +53,9 @@ export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
 # partitions for sharper edges, which no sign-off limit asks for, and global routing then
 # overflowed. Timing is repaired once more after detailed routing, on extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINISHING
+# The partitions' GDS come in through their views. M8 and M9 get their resistance for the
+# final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
