@@ -13,13 +13,24 @@ The picture is the top level placed on abstracts of the placed partitions (commi
 
 ## Status
 
-Not signed off. Every level is placed on its designed floorplan and meets the clock at
-placement. The quadrant is also routed to GDS, and its first whole `signoff run` ends SIGNOFF
-OPEN: 22 checks pass, and five stand in `signoff/pending` with their causes. The address/tag
-partition has been taken through the clock tree and global route as a trial, and the top has
-not been routed. RTL freeze has not been declared. Figures below come from the runs named
-beside them, at the commit that each row names. Figures of the top rest on abstracts of the
-placed partitions and are estimates.
+Not signed off. Every level is routed to GDS from `make` (commit 9725bcd). Whole `signoff run`s
+of the quadrant (layout identical to that of commit 9725bcd) and of the address/tag partition
+(commit e8e8d6d) end SIGNOFF FAIL only on items listed in `signoff/pending`, and a partial run
+of the top (timing, clocks, routing, grid, parasitics, electrical, structure, crossings) passes
+setup and hold at every corner. Every bench run passes on RTL, with the conflict costs now
+stated by the interface specification (run record Conflict throughput). Flat timing, skew
+across the hierarchy and idle power (own checks in `checks/`) have not yet run on the routed
+top. RTL freeze has not been declared. The table below keeps the placement figures of the
+earlier commits; the routed figures are:
+
+| level | setup / hold after routing | sign-off | open items |
+|---|---|---|---|
+| quadrant | +42.2 / +14.9 ps | 23 checks pass, coverage 100% lines and branches, mutants 24 of 30 (bar 85%) | mutants |
+| address/tag | +33.9 / +12.2 ps (flow), slack check passes | DRC, LVS, equivalence, timing pass | IR drop 1.66% (0.8%), gate-level runs, port buffers, mutants |
+| top | functional +7.5 / +11.5 ps (flow), slack check passes | partial run only | unread APB inputs, a shift-mode crossing entry, port buffers; DRC, LVS, IR, power not yet run |
+
+SLVT is 23.2% of the address/tag partition's cells and 4.7% of all 143,940 cells as routed
+(`checks/slvt_share.py` on the final DEFs).
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
