@@ -142,15 +142,15 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
        edges, 32-bit texel (4, 0), two to four lines in one tag bank, two and four words in
        one data bank, quads with four lines of one set, addresses that wrap. The
        bench's texels must equal the model's. The quads go three times: with misses and random
-       fills, back to back with a one-cycle memory side, and with output stalls. Then seven
-       conflict cases on present lines: four and two lines in one tag bank, two, three and
-       four words in each data bank, three lines in separate tag banks that share data banks
-       in pairs, and a 32-bit quad with both kinds of conflict. Each quad goes once alone and
-       must give ``texel_out_valid`` first at edge n + 8 + C + W (*Trnava-TL1 interface*,
-       Conflict costs). It then goes 40 times back to back, and the last return may come at
-       most 39 P cycles after the first. Both
-       conflict counters must rise by exactly the quad's extra lookup cycles of their kind, 41
-       times.
+       fills, back to back with a one-cycle memory side, and with output stalls. Then eleven
+       cases on present lines: four and two lines in one tag bank, two, three and four words
+       in each data bank, three lines in separate tag banks that share data banks in pairs, a
+       32-bit quad with both kinds of conflict, and four conflict-free quads whose pixels read
+       lines in all four tag banks, each pixel once the first reader in each tag bank. Each
+       quad goes once alone and must give ``texel_out_valid`` first at edge n + 8 + C + W
+       (*Trnava-TL1 interface*, Conflict costs). It then goes 40 times back to back, and the
+       last return may come at most 39 P cycles after the first. Both conflict counters must
+       rise by exactly the quad's extra lookup cycles of their kind, 41 times.
      - R8, R2, R3, conflict costs
    * - misses
      - ``+test=misses``
@@ -160,7 +160,12 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
        seven quads that each read all sixteen words of one line: two present lines whose slots
        differ only in bit 6, in random order, and one fresh line of another tag bank, fetched
        with a one-cycle memory side. The fill writes leave two ready entries in a queue now
-       and then, which the conflict pick must not serve with one read.
+       and then, which the conflict pick must not serve with one read. Then a miss followed by
+       eight hits on other data banks, alternating between two lines whose slots differ in one
+       bit (each of bits 0, 1, 6, 7 and 8), with fill delays of 0 to 12 cycles in each quarter
+       of the data banks, so that the fill write meets every queue entry. Last, held fills
+       wake entries 7 and one other of a queue beside younger arrivals, over seven positions
+       and 19 release times, so that ready entries stand out of their numbering's age order.
      - R1, R9, S3
    * - stalls
      - ``+test=stalls``
@@ -212,7 +217,10 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
      - ``+test=miss_cases``
      - the bench cases TL1-MISS-a, -b (two and three quads), -c1, -c2, -c3 (the -b stimulus
        with the backlog in the other half of the banks), -d, -e (lines present and missing)
-       and -stale, with a one-cycle memory side and fills held per line. Every quad is also held to the latency floor.
+       and -stale, with a one-cycle memory side and fills held per line. TL1-MISS-c2 goes once
+       for each quarter of the data banks. In each tag bank, lines A, B and C of one set are
+       read as A, B, A, B, A, C, A, B, and after the first two only C and the last B may
+       request a line (LRU). Every quad is also held to the latency floor.
      - S1, S2, S3, R1, R2, R5
    * - random
      - ``+test=random +seed=1``, ``+test=random +seed=2``
@@ -232,25 +240,14 @@ cycles, ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` around the idle wind
 Results
 -------
 
-The sign-off command's bench check (``signoff run --only bench``, Verilator) at commit b3e570b,
-run by ``make test``, and the project's simulator gave the same verdicts. Eleven runs pass. ``layout`` fails on two performance figures while every texel and
-counter in it is right:
+On the working tree of commit f5bd3f3 all twelve runs pass, in the sign-off command's bench
+check (``signoff run --only lock,design,bench``, Verilator) and in the project's simulator.
+The runs take 9.1 s of simulation together in the bench check, ``misses`` the longest at 3.4 s.
+The ``workload`` run reaches 1.000 quads per cycle.
 
-.. list-table::
-   :header-rows: 1
-
-   * - stream of 40 quads on present lines
-     - cycles from first to last return, expected
-     - measured
-   * - two words in each data bank
-     - 79
-     - 88
-   * - four words in each data bank
-     - 157
-     - 252
-
-``BANK_CONFLICT_CYCLES`` rises by exactly 40 and 120 in these streams, so the extra cycles are
-not counted as conflicts. The ``workload`` run reaches 1.000 quads per cycle.
+The conflict cases of ``layout``, and the figures that failed before the interface
+specification was corrected, are in the run record *Conflict throughput*. Coverage and the
+drawn mutants at each level are in the run records *Coverage* and *Mutants*.
 
 Reference model
 ---------------

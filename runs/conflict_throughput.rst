@@ -104,8 +104,9 @@ changed with it:
 - the stream's last return may come at most 39 P cycles after its first, where it had to come
   exactly 39 (1 + T + B) cycles after it,
 - both conflict counters must still rise exactly, now over 41 quads,
-- three cases were added: three words in each data bank, the three lines of the example above,
-  and a 32-bit quad with one tag-bank and one data-bank conflict cycle.
+- cases were added for three words in each data bank, the three lines of the example above, a
+  32-bit quad with one tag-bank and one data-bank conflict cycle, and four conflict-free quads
+  whose pixels read lines in all four tag banks (C = W = 1).
 
 We checked the rules before writing them down with a scratch version of the bench that sent
 1,400 random quads on present lines alone and then 40 times back to back, 400 of them with
@@ -113,7 +114,7 @@ We checked the rules before writing them down with a scratch version of the benc
 agreed with the rules in every quad, and the stream length agreed exactly with a schedule of
 C cycles a lookup and H cycles an entry.
 
-Sign-off bench check on the working tree of commit 01e89cb (``signoff run
+Sign-off bench check on the working tree of commit f5bd3f3 (``signoff run
 signoff/tl1_top.toml -j 4 --only lock,design,bench``), run ``layout``:
 
 .. list-table::
@@ -167,6 +168,12 @@ signoff/tl1_top.toml -j 4 --only lock,design,bench``), run ``layout``:
      - 13
      - 118
      - 118
+   * - four tag banks, each of four turns
+     - 1
+     - 1
+     - 10
+     - 40
+     - 40
 
 All twelve runs pass. The checks were seen to fail. With the depth set to 7 in a scratch copy
 of the RTL, four streams exceed their bound (two words 118 cycles against 88, four words 508

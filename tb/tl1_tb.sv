@@ -662,6 +662,8 @@ module tl1_tb;
     bank_pressure(1500);
     progress("misses: fill writes against arrivals");
     fill_against_arrivals();
+    progress("misses: woken entries beside arrivals");
+    wake_beside_arrivals();
   endtask
 
   // A tile quad reads all sixteen words of one line
@@ -699,7 +701,7 @@ module tl1_tb;
     return same_set_quad(x, y, x, y, x, y, x, y);
   endfunction
 
-  // A miss on fresh line n of tag bank 3, then eight hits that take the queues of other data banks entry by entry,
+  // A miss on a fresh line of tag bank 3, then eight hits that take the queues of other data banks entry by entry,
   // alternating between line P (texel (0, 0)) and a partner whose slot differs from P's in one bit. The fill delay
   // moves the miss's fill write, which defers one pick, along the queue, so that two neighbouring entries are ready
   // together, each pair in both orders of the two slots.
@@ -733,6 +735,44 @@ module tl1_tb;
           end
           wait_idle(4);
         end
+      end
+    end
+    check_counters();
+  endtask
+
+  // In the queues of data banks 2, 3, 6 and 7, entry 0 goes to a miss on line Y, entries 1 to 6 to hits on line F
+  // and entry 7 to a miss on line X, with both fills held. Y's fill lets entries 0 to 6 be collected, and seven more
+  // quads take them again in order, the one at position reader reading X. X's fill, released a swept number of
+  // cycles after Y's, wakes the two readers of X beside the arrivals, so that woken entries are ready together with
+  // younger ones of another slot and with the age order no longer that of the entry numbers.
+  task automatic wake_beside_arrivals();
+    line_t line_x;
+    line_t line_y;
+    logic [8:0] slot;
+    logic seen;
+    line_x = same_set_line(16, 16);
+    line_y = same_set_line(24, 0);
+    set_memory(1'b1, 0, 0, 100);
+    feed_gap_percent = 0;
+    out_ready_percent = 100;
+    for (int reader = 0; reader < 7; reader++) begin
+      for (int offset = 0; offset <= 18; offset++) begin
+        invalidate_all();
+        push(pixel_at(10, 0));
+        wait_idle();
+        hold_fills(0, line_y);
+        hold_fills(1, line_x);
+        push(pixel_at(26, 0));
+        for (int position = 1; position < 7; position++) push(pixel_at(10, 0));
+        push(pixel_at(18, 16));
+        for (int position = 0; position < 7; position++) push(position == reader ? pixel_at(18, 16) : pixel_at(10, 0));
+        wait_request(line_x, 200, slot, seen);
+        if (!seen) fail("wake beside arrivals: no request for line X");
+        repeat (10) @(negedge clk);
+        hold_line_on[0] = 1'b0;
+        repeat (offset) @(negedge clk);
+        hold_line_on[1] = 1'b0;
+        wait_idle(4);
       end
     end
     check_counters();
@@ -1331,6 +1371,36 @@ module tl1_tb;
     push(same_set_quad(1, 0, 5, 0, 1, 0, 5, 0));
     check_counters();
 
+    // Lines A, B and C of one set: after A, B, A the least recently used way holds B, so C replaces B
+    for (int bank = 0; bank < 4; bank++) begin
+      int x;
+      int y;
+      int requests_before;
+      x = 4 * (bank % 2);
+      y = 4 * (bank / 2);
+      progress($sformatf("miss_cases: replacement order in tag bank %0d", bank));
+      invalidate_all();
+      push(pixel_at(x, y));
+      push(pixel_at(x + 8, y + 8));
+      wait_idle();
+      requests_before = memory_requests;
+      push(pixel_at(x, y));
+      push(pixel_at(x + 8, y + 8));
+      push(pixel_at(x, y));
+      push(pixel_at(x + 16, y + 16));
+      wait_idle();
+      push(pixel_at(x, y));
+      wait_idle();
+      if (memory_requests != requests_before + 1) begin
+        fail($sformatf("replacement order in tag bank %0d: %0d line requests, expected 1 (C only)", bank,
+                       memory_requests - requests_before));
+      end
+      push(pixel_at(x + 8, y + 8));
+      wait_idle();
+      if (memory_requests != requests_before + 2) fail($sformatf("replacement order in tag bank %0d: B was not replaced", bank));
+    end
+    check_counters();
+
     progress("miss_cases: TL1-MISS-stale, stale fill dropped");
     invalidate_all();
     load_backlog_lines();
@@ -1412,6 +1482,18 @@ module tl1_tb;
     conflict_case("three lines sharing data banks in pairs", same_set_quad(6, 8, 4, 9, 0, 3, 3, 4), 0, 2, 2);
     conflict_case("32-bit texels, both conflicts",
                   pixel_quad(16'd15, 16'd7, 16'd15, 16'd1, 16'd16, 16'd4, 16'd29, 16'd14, 31'h0, 13'd64, 1'b0), 1, 1, 2);
+    // Pixel p reads a quarter of the words of the line in tag bank (p + turn) mod 4, so that every pixel is once the
+    // first reader of a line in every tag bank, with no conflict
+    for (int turn = 0; turn < 4; turn++) begin
+      int x [4];
+      int y [4];
+      for (int p = 0; p < 4; p++) begin
+        x[p] = 4 * ((p + turn) % 2) + 2 * (p % 2);
+        y[p] = 4 * (((p + turn) / 2) % 2) + 2 * (p / 2);
+      end
+      conflict_case($sformatf("four tag banks, turn %0d", turn), same_set_quad(x[0], y[0], x[1], y[1], x[2], y[2], x[3], y[3]),
+                    0, 0, 1);
+    end
     check_counters();
   endtask
 
