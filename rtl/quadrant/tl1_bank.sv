@@ -262,11 +262,18 @@ module tl1_bank #(
                           (req_valid & (req_seq == after_seq));
 
   // CHECKS
+  // Checks start with the first reset, since the state before it is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
   // The top sends a fill only into empty buffers, and credits keep requests from a full queue.
-  assert property (@(posedge clk) disable iff (rst) fill_valid |-> !fill_held_q);
-  assert property (@(posedge clk) disable iff (rst) req_valid |-> !(&entry_valid));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) fill_valid |-> !fill_held_q);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) req_valid |-> !(&entry_valid));
 
   // fill word held by a ready reader of the old line
-  cover property (@(posedge clk) disable iff (rst) fill_held_q && !fill_write);
+  cover property (@(posedge clk) disable iff (rst || !checks_armed) fill_held_q && !fill_write);
 
 endmodule

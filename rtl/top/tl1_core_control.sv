@@ -160,7 +160,14 @@ module tl1_core_control (
 
   assign tag_ticked = tag_ticked_q;
 
-  assert property (@(posedge clk) disable iff (rst) enable |-> branch_enable);
+  // Checks start with the first reset, since the state before it is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) enable |-> branch_enable);
 
   // STATUS
   // The busy signals come from every corner of the die, so IDLE is gathered over two edges.

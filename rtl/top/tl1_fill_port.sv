@@ -105,9 +105,16 @@ module tl1_fill_port (
   assign busy = full_q | lookup_q | pending_q | drain_delay_q | drain_armed_q;
   assign lookup_busy = lookup_q | pending_q | drain_delay_q | drain_armed_q;
 
+  // Checks start with the first reset, since the state before it is random.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_armed <= 1'b1;
+
   // The slot is taken by the address/tag partition, and the words by the quadrants, two or
   // more edges after the port register loads them. The layout times these paths so.
-  assert property (@(posedge clk) disable iff (rst) lookup_q |-> !$past(load));
-  assert property (@(posedge clk) disable iff (rst) fill_accept |-> !$past(load));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) lookup_q |-> !$past(load));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) fill_accept |-> !$past(load));
 
 endmodule
