@@ -126,7 +126,7 @@ Pins and edges
 The budgets are the part of the cycle that lies outside the macro. An input budget is the
 latest arrival after the ``clk`` edge (``pclk`` for APB), and an output budget is the time left
 to the receiving register. The macro was timed with a ``BUFx4`` driving each input and 10 fF on
-each output. The north edge carries no pin in the base revision. The die is 320.256 x 345.024 um.
+each output. The north edge carries no pin in the base revision. The die is 313.83 x 345.024 um.
 
 Clocks and resets
 -----------------

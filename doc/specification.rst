@@ -411,9 +411,44 @@ for the address/tag partition (run record First synthesis). With the hold buffer
 that is 49% and 43% of the cores above, before the growth that placement, the clock tree and
 repair add. Placed with scan flops and taps, the quadrant stands at 51.5% (run record Quadrant,
 first placements) and the address/tag partition at 49.2% (run record Address/tag, placement
-density). The outlines are kept until RTL freeze and set again from the count made then.
+density). The outlines were kept until RTL freeze and set again from the count made then.
 
-The quadrant's core is 4,260 sites by 272 rows. Its height is the SRAM row (42 um) plus about
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze each partition's outline is set from its placed area, that is cells, taps and
+SRAMs as placed on the first-cut outline, at its utilization target. The height of both
+partitions is fixed by the top's stack (four quadrant slabs beside one column), so the width
+takes the change. ``scripts/derive_outline.py`` reads a placed DEF and gives the width in whole
+sites (0.054 um), and the die adds 1.08 um around the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - quadrant
+     - address/tag
+   * - placed area (cells, taps and SRAMs)
+     - 8,703.0 um2
+     - 4,903.9 um2
+   * - utilization on the first-cut core
+     - 51.5%
+     - 52.4%
+   * - target
+     - 53%
+     - 52%
+   * - core at the target
+     - 223.614 x 73.44 um (4,141 sites)
+     - 32.724 x 288.63 um (606 sites)
+   * - die
+     - 225.774 x 75.6 um (17,068 um2)
+     - 34.884 x 290.88 um (10,147 um2)
+
+The top keeps its height of 345.024 um, and its width follows from the column, the 8.32 um
+channel, the quadrant stack and the 43.1 um strip of the final gather: 313.83 um, so the top is
+313.83 x 345.024 um (108,279 um2) with an aspect of 1.10.
+
+The quadrant's core is 4,141 sites by 272 rows. Its height is the SRAM row (42 um) plus about
 31 um of rows under it for the four queues, and its width follows from the area. The column's
 height is what the die leaves under the north-west corner block, and its width follows from the
 area.
@@ -424,21 +459,22 @@ Quadrant
 The eight ``fakeram_256x64`` stand in one row along the north edge of the core. Its lower edge
 sits at 32.4 um, where the SRAMs' M4 pins fall on M4 tracks. A ``fakeram`` has every pin on its
 west edge (M4) in R0. Each bank's two SRAMs form a pair, the west one in MY and the east one in
-R0, so that their pin edges face a shared gap of 16.4 um where the bank's SRAM wrapper and hold
+R0, so that their pin edges face a shared gap of 16.36 um where the bank's SRAM wrapper and hold
 buffers sit. The gap must be at least 14 um wide, because the tap inserter leaves shorter rows
-beside a macro without taps. Pairs stand back to back.
+beside a macro without taps. Pairs stand back to back, 74 nm apart, which is the M4 spacing
+beside wide metal.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - width (um)
-   * - four banks at a pitch of 49.9 (16.72 + 16.42 + 16.72 each)
+   * - four banks at a pitch of 49.9 (16.72 + 16.36 + 16.72 each)
      - 199.5
    * - gather zone at the east face
-     - 30.5
+     - 24.1
    * - core width
-     - 230.04
+     - 223.614
 
 Each bank's queue and conflict pick sit in the rows under its pair. Requests enter on the west
 face, fill words on the south face (256 bits), and the gather leaves on the east face (1,040
@@ -495,7 +531,7 @@ the east face at each quadrant's height, and line requests leave the south end.
 Top
 ~~~
 
-The die is 320.256 x 345.024 um (aspect 1.08). Data flows west to east. Each quadrant takes its
+The die is 313.83 x 345.024 um (aspect 1.10). Data flows west to east. Each quadrant takes its
 requests on its west face from the column and delivers its gather on its east face into the east
 strip. The partitions route M1 to M6 and the top routes to M7, which is vertical, so no top
 wire can cross a partition from west to east. Fill data enters at the south edge, is registered
@@ -509,35 +545,35 @@ in the south strip, and runs north over the quadrants on M7 to each quadrant's s
      - y (um)
      - contents
    * - ``u_addr_tag``
-     - 1.73 to 36.29
+     - 1.73 to 36.61
      - 12.48 to 303.36
      - address/tag partition
    * - north-west block
-     - 1.73 to 36.29
+     - 1.73 to 36.61
      - 311.4 to 343.7
      - quad-in queue, APB slave, synchronizers
    * - ``u_quadrant0`` to ``u_quadrant3``
-     - 44.93 to 277.13
+     - 44.93 to 270.70
      - from 16.32, 100.03, 183.74 and 267.46, each 75.6 high
      - quadrants, all in R0
    * - south strip
-     - 36.29 to 277.13
+     - 36.61 to 270.70
      - 1.1 to 16.32
      - fill port register, line-request register at its west end, counters
    * - east strip
-     - 285.2 to 319.2
+     - 278.8 to 312.7
      - 1.1 to 343.7
      - final gather, return staging, texel output register and skid buffer, metadata queue,
        collector
 
 Partition origins lie on a grid of 0.576 um in x and 0.192 um in y, the least common multiples
 of the track pitches from M3 to M7, so that the partitions' tracks continue the top's. The widths
-add up as 1.73 + 34.56 + 8.64 + 232.2 + 43.13 = 320.256 um, and the heights as
-16.32 + 4 x 75.6 + 3 x 8.11 + 1.97 = 345.024 um. The partitions cover 80,270 um2, 73% of the die.
+add up as 1.73 + 34.88 + 8.32 + 225.77 + 43.13 = 313.83 um, and the heights as
+16.32 + 4 x 75.6 + 3 x 8.11 + 1.97 = 345.024 um. The partitions cover 78,420 um2, 72% of the die.
 The south strip is 15 um tall for the fill registers, their inverters and buffers. At 7.68 um
 its horizontal tracks overflowed in global routing (run record Top, first routed layout).
 
-Plain channels are 8.64 um (column to quadrants) and 8.11 um (between quadrants), under the limit
+Plain channels are 8.32 um (column to quadrants) and 8.11 um (between quadrants), under the limit
 of 12 um. The large buses cross the channels rather than run along them, so a channel's width
 is set by pin access and the keep-out around each partition, and about 4 um are left for
 repeaters if the first route needs them.

@@ -54,7 +54,7 @@ FLOW_ROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/scripts/, set_rc.tcl cts_sram_cl
 
 FLOW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 FLOW_TECH_LEF = $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef
-FLOW_CELL_LEFS = $(FLOW_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+FLOW_CELL_LEFS = $(addprefix $(FLOW_LEF_DIR)/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
 FLOW_MACRO_LEFS = $(FLOW_LEF_DIR)/fakeram_256x64.lef $(FLOW_LEF_DIR)/fakeram7_64x28.lef \
 	$(wildcard $(call flow_abstract,tl1_quadrant)/*.lef $(call flow_abstract,tl1_addr_tag)/*.lef)
 

@@ -1,7 +1,7 @@
 # PARTITION OUTLINES
-export QUADRANT_WIDTH = 232.2
+export QUADRANT_WIDTH = 225.774
 export QUADRANT_HEIGHT = 75.6
-export ADDR_TAG_WIDTH = 34.56
+export ADDR_TAG_WIDTH = 34.884
 export ADDR_TAG_HEIGHT = 290.88
 
 # Bank k's SRAM pair starts at BANK_WEST + k * BANK_PITCH in the quadrant's frame, and its
@@ -18,7 +18,7 @@ export QUADRANT_REQUEST_SPAN = 1.5 27.0
 # partitions' tracks from M3 to M7 continue the top's. The strip under quadrant 0 is 15 um
 # tall for the fill registers and their buffers. At 7 um its horizontal tracks overflowed in
 # global routing.
-export TOP_WIDTH = 320.256
+export TOP_WIDTH = 313.83
 export TOP_HEIGHT = 345.024
 export TOP_ADDR_TAG_ORIGIN = 2.304 12.48
 export TOP_QUADRANT_X = 44.928

@@ -11,8 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# A level may set its own M5 and M6 straps, as width, spacing, pitch and offset.
+set m5_straps [expr { [info exists ::env(M5_STRAPS)] ? $::env(M5_STRAPS) : {0.12 0.072 5.4 0.3} }]
+lassign $m5_straps width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+set m6_straps [expr { [info exists ::env(M6_STRAPS)] ? $::env(M6_STRAPS) : {0.288 0.096 5.4 0.513} }]
+lassign $m6_straps width spacing pitch offset
+add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

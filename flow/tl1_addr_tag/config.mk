@@ -16,17 +16,24 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 
 # FLOORPLAN
-# A column of 600 sites by 1,069 rows. The tag SRAMs stand in one stack against the east
+# A column of 606 sites by 1,069 rows. The tag SRAMs stand in one stack against the east
 # edge, between the request pins of quadrants 1 and 2. Its lower edge lies on a row where
 # the SRAMs' M4 pins also fall on M4 tracks.
 export DIE_AREA = 0 0 $(ADDR_TAG_WIDTH) $(ADDR_TAG_HEIGHT)
-export CORE_AREA = 1.08 1.08 33.48 289.71
+export CORE_AREA = 1.08 1.08 33.804 289.71
 export SRAM_STACK_Y = 120.96
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 
 # POWER
+# Sign-off adds each tag SRAM's 0.8 mW to its Liberty power, 3.6 mW in all, and the drop at the
+# SRAM stack lies almost wholly in the M5 straps between the SRAMs' M4 bars and the M6 pins. It
+# was 1.66% with M5 and M6 straps every 5.4 um and 0.87% with M5 straps every 2.7 um, against
+# 0.8%. Wider M5 straps (0.216 um) overflowed global routing on M3 and M5, so the M6 straps,
+# where routing uses a fifth of the tracks, are doubled instead to shorten the M5 spans.
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+export M5_STRAPS = 0.12 0.072 2.7 0.3
+export M6_STRAPS = 0.288 0.096 2.7 0.513
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -34,6 +41,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
+# Sign-off asks for a buffer at every port. Those that feed logic in the cycle they arrive get
+# one beside their pins after global placement, since DONT_BUFFER_PORTS leaves them bare.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
+
 # Stage 3 fans out over the whole column. A denser placement keeps its cone tighter. At 0.70
 # the worst placed path gained 23 ps over 0.60, with the same congestion.
 export PLACE_DENSITY = 0.70

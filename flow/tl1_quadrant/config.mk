@@ -9,12 +9,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # FLOORPLAN
-# 4,260 sites by 272 rows. The SRAM row's lower edge sits on row 116, where the macros'
+# 4,141 sites by 272 rows. The SRAM row's lower edge sits on row 116, where the macros'
 # M4 pins also fall on M4 tracks, and its upper edge 0.12 um under the core's.
 export DIE_AREA = 0 0 $(QUADRANT_WIDTH) $(QUADRANT_HEIGHT)
-export CORE_AREA = 1.08 1.08 231.12 74.52
+export CORE_AREA = 1.08 1.08 224.694 74.52
 export SRAM_ROW_Y = 32.4
-export SRAM_PAIR_GAP = 16.416
+# A pair's SRAMs stand 16.362 um apart, so that the back edges of neighbouring pairs keep
+# the 72 nm that M4 asks beside wide metal. At 16.416 um they stood 20 nm apart.
+export SRAM_PAIR_GAP = 16.362
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 

@@ -20,13 +20,13 @@ export ADDITIONAL_GDS = $(QUADRANT_VIEWS)/tl1_quadrant.gds $(ADDR_TAG_VIEWS)/tl1
 
 # FLOORPLAN
 # The address/tag column stands on both the track grid of the partitions and the site grid of
-# the rows, 8.64 um west of the quadrants.
+# the rows, 8.32 um west of the quadrants.
 export TOP_ADDR_TAG_ORIGIN = 1.728 12.48
 
-# 5,890 sites by 1,269 rows, which end under the halo above quadrant 3. The address/tag column stands on the west, the quadrants are
+# 5,771 sites by 1,269 rows, which end under the halo above quadrant 3. The address/tag column stands on the west, the quadrants are
 # stacked east of it with plain channels, and the east strip holds the final gather.
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
-export CORE_AREA = 1.08 1.08 319.14 343.71
+export CORE_AREA = 1.08 1.08 312.714 343.71
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export SCAN_CHAINS = 10:clk 11:clk 12:clk 13:pclk
@@ -47,6 +47,10 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_stitch.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
+
+# Sign-off asks for a buffer at every port. The inputs that feed logic, as the APB address and
+# the quad inputs do, get one beside their pins after global placement.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 
 # GLOBAL ROUTE
 # No repair at global route. There the repair buffered 21,000 nets that run into or over the
