@@ -14,6 +14,11 @@ source [file join [file dirname [info script]] tl1_top.interface.sdc]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 
+# Into the pclk domain the multicycle still leaves one core period, which made these paths the
+# worst of the layout and held the repair off the functional ones. Functional mode holds scan_en
+# low, and shift mode times it at 10 ns on both clocks, so layout gives these paths 5 ns.
+set_max_delay 5000 -from [get_ports scan_en] -to [get_clocks pclk]
+
 # FILL WORD
 # The fill port register loads a line two or more edges before the address/tag partition takes its slot, and four
 # or more before the quadrants take its words, since the lookup enters that partition through a register and

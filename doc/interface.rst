@@ -356,7 +356,7 @@ APB
 ---
 
 APB3 slave in the ``pclk`` domain. Addresses are byte addresses, registers are 32 bits and
-word aligned. ``apb_paddr[1:0]`` is ignored.
+word aligned. ``apb_paddr[1:0]`` is ignored, and so are write data bits that no field below names.
 
 .. list-table::
    :header-rows: 1

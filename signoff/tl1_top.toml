@@ -100,11 +100,19 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside pins, each synchronized in every domain that it resets or reports to"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers are links of their domain's chain, and the tester holds both resets inactive"
+# In shift mode every flop loads from its chain, so neither reset reaches a flop and there is no
+# crossing to list.
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]",
+         "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]",
+         "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+         "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+         "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+         "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so the two low address bits select nothing, and CTRL and STATUS take write data bits 0 to 2 alone, as the register map states"
 
 [[inserted]]
 hold = { scan_en = 0 }
