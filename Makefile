@@ -102,7 +102,7 @@ $(foreach level,$(LEVELS),$(eval build/$(level)/equiv/placed.inputs: STAGE_INPUT
 $(foreach level,$(LEVELS),$(eval build/$(level)/equiv/placed.inputs: build/$(level)/placed/$(level).v))
 
 # CONTINUOUS INTEGRATION
-# The bench on RTL at every level, the quadrant through placement with its netlist proved against the RTL, the own
+# The bench on RTL at every level with coverage and the drawn mutants, the quadrant through placement with its netlist proved against the RTL, the own
 # checks, and the constraints of every level held to their limits. Every stage runs even after one fails, and any failure fails
 # the test. The level runs of a stage write to folders of their own, so they go side by side.
 test:
@@ -114,8 +114,9 @@ test:
 	$(MAKE) -k -j 3 -O early || status=1; \
 	exit $$status
 
+# The RTL is frozen, so coverage runs with the mutants.
 function-%: FORCE
-	signoff run signoff/$*.toml -j 4 --only lock,design,bench --out build/signoff/$*.function
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$*.function
 
 test-quadrant: build/tl1_quadrant/synth/tl1_quadrant.v
 	$(MAKE) place-tl1_quadrant
