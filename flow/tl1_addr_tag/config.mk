@@ -59,6 +59,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_GATE_COPIES)
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
 
+# DETAILED ROUTE
+# Sign-off found three fill_slot inputs 3.9 ps short, which the flow saw 9 ps clear. Their
+# budgets still counted from the register that stood at the mean clock arrival when the tree
+# was built, so the last repair reads the constraints again.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_refresh.tcl
+
 # FINISHING
 # The kit's SRAM of this size has no layout, so the GDS merge takes it empty.
 export GDS_ALLOW_EMPTY = fakeram7_64x28
