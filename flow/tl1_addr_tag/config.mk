@@ -62,8 +62,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
 # DETAILED ROUTE
 # Sign-off found three fill_slot inputs 3.9 ps short, which the flow saw 9 ps clear. Their
 # budgets still counted from the register that stood at the mean clock arrival when the tree
-# was built, so the last repair reads the constraints again.
+# was built, so the last repair reads the constraints again. That moved the flow's figure by
+# 2.5 ps only, so the last repair also keeps 15 ps of setup margin.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_refresh.tcl
+export ROUTE_SETUP_MARGIN = 15
 
 # FINISHING
 # The kit's SRAM of this size has no layout, so the GDS merge takes it empty.
