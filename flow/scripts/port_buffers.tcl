@@ -5,17 +5,24 @@ proc is_buffer_or_inverter { master } {
 
 # An input meets logic where one of its loads is neither a buffer, an inverter, a register nor a
 # macro. Inputs that meet registers alone get their first cells from the hold repair, unless the
-# level asks for a buffer in front of registers too, as the top does, whose reset and scan
-# inputs keep a register among their loads after the repair.
+# level asks for a buffer in front of registers and macros too. The top does, since its reset
+# inputs kept a register among their loads after the repair, and four scan inputs run straight
+# to the partitions.
 proc input_meets_logic { net } {
-  set registers [expr { [info exists ::env(PORT_BUFFER_REGISTERS)] && $::env(PORT_BUFFER_REGISTERS) }]
+  set any_load [expr { [info exists ::env(PORT_BUFFER_ANY_LOAD)] && $::env(PORT_BUFFER_ANY_LOAD) }]
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if { ![$iterm isInputSignal] || [$master isBlock] || [is_buffer_or_inverter $master] } {
+    if { ![$iterm isInputSignal] || [is_buffer_or_inverter $master] } {
+      continue
+    }
+    if { [$master isBlock] } {
+      if { $any_load } {
+        return 1
+      }
       continue
     }
     set cell [lindex [get_lib_cells */[$master getName]] 0]
-    if { $registers || ![get_property $cell is_sequential] } {
+    if { $any_load || ![get_property $cell is_sequential] } {
       return 1
     }
   }

@@ -48,11 +48,11 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_stitch.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
 
-# Sign-off asks for a buffer at every port. The inputs that feed logic or registers get one
-# beside their pins after global placement. The hold repair left rst_n, presetn and four scan
-# inputs on a register of their own.
+# Sign-off asks for a buffer at every port. Every input gets one beside its pin after global
+# placement. The hold repair left rst_n and presetn on a register, and four scan inputs run
+# straight into the partitions.
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
-export PORT_BUFFER_REGISTERS = 1
+export PORT_BUFFER_ANY_LOAD = 1
 
 # GLOBAL ROUTE
 # No repair at global route. There the repair buffered 21,000 nets that run into or over the
