@@ -34,7 +34,7 @@ check-slvt:
 own-checks-layout: check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power
 
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-kit_libs = $(foreach vt,RVT LVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$1_nldm_211120.lib.gz \
+kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$1_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$1_nldm_220122.lib.gz OA_$(vt)_$1_nldm_211120.lib.gz SEQ_$(vt)_$1_nldm_220123.lib \
 	SIMPLE_$(vt)_$1_nldm_211120.lib.gz)) $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_64x28.lib
 

@@ -57,6 +57,17 @@ if { [catch {
   }
   link_design $top
 
+  # A cell that no library holds links as an empty box, and its paths would go untimed.
+  set unlinked {}
+  foreach cell [get_cells -hierarchical *] {
+    if { ![get_property $cell is_hierarchical] && [get_lib_cells -quiet -of_objects $cell] eq "" } {
+      lappend unlinked [get_property $cell ref_name]
+    }
+  }
+  if { [llength $unlinked] } {
+    error "[llength $unlinked] cells link to no library, such as [lrange [lsort -unique $unlinked] 0 4]"
+  }
+
   # A block whose netlist is missing would link as an empty box and pass untimed, so each
   # must hold cells.
   set blocks {}

@@ -26,6 +26,17 @@ if { [catch {
     read_verilog [must_exist $netlist]
   }
   link_design $top
+
+  # A cell that no library holds links as an empty box and would draw no power.
+  set unlinked {}
+  foreach cell [get_cells -hierarchical *] {
+    if { ![get_property $cell is_hierarchical] && [get_lib_cells -quiet -of_objects $cell] eq "" } {
+      lappend unlinked [get_property $cell ref_name]
+    }
+  }
+  if { [llength $unlinked] } {
+    error "[llength $unlinked] cells link to no library, such as [lrange [lsort -unique $unlinked] 0 4]"
+  }
   set block_spefs {}
   foreach pair [setting POWER_BLOCK_SPEFS 1] {
     if { ![regexp {^([^=]+)=(.+)$} $pair -> instance spef] } {

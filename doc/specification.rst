@@ -41,8 +41,7 @@ behaviour are given in the interface specification (*Trnava-TL1 interface*), and
 ports and their cycle contract in *Trnava-TL1 partitions and their boundaries*. This document
 does not repeat them.
 
-RTL freeze has not been declared yet. Every outline, count and figure below that depends on it
-is a first cut.
+The RTL is frozen (section RTL freeze), and the outlines below were fixed then.
 
 Hit pipeline
 ------------
@@ -356,8 +355,8 @@ the skew target of the mean.
 Floorplan
 ---------
 
-The outlines below are first cuts, set from the estimated cell counts. They are set again from
-the first synthesis count, with the hold buffers counted in, and fixed at RTL freeze.
+The first-cut outlines below were set from the estimated cell counts. The outlines fixed at
+RTL freeze follow them (section Outlines at RTL freeze).
 
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
@@ -797,6 +796,14 @@ has more than 25,000 flops, and we expect its clock network alone to be well ove
 full-load power. Root gates stop each partition's whole branch, and what remains in idle is the
 ungated branch and leakage. The multiprocessor idles texture through its compute phases, so
 this figure matters at chip level.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit ca70e2c. From then on an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded under ``runs/`` with that
+reason. The partition outlines were set at freeze (section Outlines at RTL freeze), and
+coverage and the drawn mutants run in the CI test from then on.
 
 ECO revision
 ------------

@@ -314,7 +314,147 @@ changed before they were committed.
      - 56.6%
      - 5,266
 
-Pictures: ``tl1_quadrant_place.png`` (the run at 5177d3a), ``tl1_top_place.png`` and
-``tl1_addr_tag_place.png`` (the runs at f3c43be), with the placer's estimate of routing demand
-at the top in ``top_timing_congestion.png`` (802c090), and the global router's demand in the
-quadrant in ``quadrant_cts_congestion.png`` (an uncommitted trial of the clock tree record).
+Routed runs
+-----------
+
+Each row is a run through detailed routing. Setup is at the slow corner and hold at the fast
+corner, as the flow's last repair reports them, and the sign-off figures follow where a whole
+sign-off run read the layout. Overflow is the global router's at its end, and markers are the
+detailed router's. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - setup / hold (ps)
+     - TNS (ps)
+     - overflow (tracks)
+     - markers
+     - area (um2)
+   * - :doc:`quadrant_signoff`
+     - c7052fa
+     - ``tl1_quadrant``, 232.2 um wide
+     - +54.0 / +4.4 (sign-off)
+     - 0
+     - 0
+     - 0 (3 uncounted)
+     - 17,554
+   * - :doc:`quadrant_route2`
+     - 9725bcd
+     - ``tl1_quadrant``
+     - +42.2 / +14.9 (sign-off)
+     - 0
+     - 0
+     - 0 (3 uncounted)
+     - 17,554
+   * - :doc:`addr_tag_route`
+     - e8e8d6d
+     - ``tl1_addr_tag``, 34.56 um wide
+     - +33.9 / +12.2
+     - 0
+     - 1,867
+     - 0
+     - 10,053
+   * - :doc:`top_route`
+     - 9725bcd
+     - ``tl1_top``, 320.256 um wide
+     - +7.5 / +11.5
+     - 0
+     - 43
+     - 0
+     - 110,496
+   * - :doc:`freeze_signoff`
+     - uncommitted
+     - ``tl1_quadrant``, 225.774 um wide, pair gap 16.416 um
+     - +37.5 / +15.5
+     - 0
+     - 6
+     - 3 M4 spacing
+     - 17,069
+   * - :doc:`freeze_signoff`
+     - aca6abe
+     - ``tl1_quadrant``, pair gap 16.362 um
+     - +37.5 / +15.5, sign-off +37.4 / +14.9, SIGNOFF PASS
+     - 0
+     - 6
+     - 0
+     - 17,069
+   * - :doc:`freeze_signoff`
+     - uncommitted
+     - ``tl1_addr_tag``, 34.884 um wide, M5 straps every 2.7 um
+     - +31.0 / +10.0, sign-off IR drop 0.87%
+     - 0
+     - 3,506
+     - 0
+     - 10,147
+   * - :doc:`freeze_signoff`
+     - uncommitted
+     - same, M5 straps 0.216 um wide
+     - stopped at global routing
+     -
+     - 7,805
+     -
+     - 10,147
+   * - :doc:`freeze_signoff`
+     - aca6abe
+     - ``tl1_addr_tag``, M5 and M6 straps every 2.7 um
+     - +9.2 / +10.2, sign-off -3.9 / +10.2
+     - sign-off -10.1
+     - 5,013
+     - 0
+     - 10,147
+   * - :doc:`freeze_signoff`
+     - e13490e
+     - same, constraints read again before the last repair
+     - +6.7 / +10.2
+     - 0
+     - 5,013
+     - 0
+     - 10,147
+   * - :doc:`freeze_signoff`
+     - d5df984
+     - same, 15 ps of setup margin in the last repair
+     - +13.7 / +10.2, sign-off +2.0 / +10.2, SIGNOFF PASS
+     - 0
+     - 5,013
+     - 0
+     - 10,147
+   * - :doc:`freeze_signoff`
+     - 4532fa0
+     - ``tl1_top``, 313.83 um wide, buffers on inputs that meet logic
+     - +5.9 / +11.3 (scan_en into pclk -27.4)
+     - 0
+     - 41
+     - 0
+     - 108,279
+   * - :doc:`freeze_signoff`
+     - e13490e
+     - same, buffers on inputs that meet registers
+     - +5.9 / +7.7
+     - 0
+     - 42
+     - 0
+     - 108,279
+   * - :doc:`freeze_signoff`
+     - d5df984
+     - same, on the address/tag views of that commit
+     - +9.3 / +11.8
+     - 0
+     - 47
+     - 0
+     - 108,279
+   * - :doc:`freeze_signoff`
+     - 593f8e3
+     - same, a buffer on every input
+     - +33.7 / +12.0, sign-off +27.4 / +11.9, SIGNOFF FAIL on IR drop
+     - 0
+     - 47
+     - 0
+     - 108,279
+
+Pictures: ``tl1_quadrant_place.png``, ``tl1_addr_tag_place.png`` and ``tl1_top_place.png``
+(the placed levels of commit 593f8e3), with the placer's estimate of routing demand at the top
+in ``top_timing_congestion.png`` (802c090), and the global router's demand in the quadrant in
+``quadrant_cts_congestion.png`` (an uncommitted trial of the clock tree record).

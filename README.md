@@ -9,81 +9,77 @@ one `tl1_addr_tag` and four `tl1_quadrant` from one abstract, with 40 SRAMs in a
 
 ![Placed top level with the address/tag column and the four quadrants](runs/tl1_top_place.png)
 
-The picture is the top level placed on abstracts of the placed partitions (commit f3c43be, run table).
+The picture is the top level placed on the views of the routed partitions (commit 593f8e3).
 
 ## Status
 
-Not signed off. Every level is routed to GDS from `make` (commit 9725bcd). Whole `signoff run`s
-of the quadrant (layout identical to that of commit 9725bcd) and of the address/tag partition
-(commit e8e8d6d) end SIGNOFF FAIL only on items listed in `signoff/pending`, and a partial run
-of the top (timing, clocks, routing, grid, parasitics, electrical, structure, crossings) passes
-setup and hold at every corner. Every bench run passes on RTL, with the conflict costs now
-stated by the interface specification (run record Conflict throughput). Flat timing, skew
-across the hierarchy and idle power (own checks in `checks/`) have not yet run on the routed
-top. RTL freeze has not been declared. The table below keeps the placement figures of the
-earlier commits; the routed figures are:
+Not signed off. The RTL is frozen (commit ca70e2c), and the outline of every level was derived
+at freeze from its placed area (specification, section Outlines at RTL freeze). Every level is
+routed to GDS from `make`. At commit 593f8e3 the whole `signoff run` of `tl1_quadrant` and of
+`tl1_addr_tag` ends in SIGNOFF PASS, and that of `tl1_top` ends in SIGNOFF FAIL on the IR drop alone, 28 checks passed (run record
+RTL freeze, outlines and second sign-off). The project's own layout checks are in the table
+below, with those that have not run marked so.
 
-| level | setup / hold after routing | sign-off | open items |
-|---|---|---|---|
-| quadrant | +42.2 / +14.9 ps | 23 checks pass, coverage 100% lines and branches, mutants 24 of 30 (bar 85%) | mutants |
-| address/tag | +33.9 / +12.2 ps (flow), slack check passes | DRC, LVS, equivalence, timing pass | IR drop 1.66% (0.8%), gate-level runs, port buffers, mutants |
-| top | functional +7.5 / +11.5 ps (flow), slack check passes | partial run only | unread APB inputs, a shift-mode crossing entry, port buffers; DRC, LVS, IR, power not yet run |
-
-SLVT is 23.2% of the address/tag partition's cells and 4.7% of all 143,940 cells as routed
-(`checks/slvt_share.py` on the final DEFs).
+| level | die (um) | setup / hold (sign-off) | whole sign-off | state |
+|---|---|---|---|---|
+| `tl1_quadrant` | 225.774 x 75.6 | +37.4 / +14.9 ps | SIGNOFF PASS, 27 checks | closed |
+| `tl1_addr_tag` | 34.884 x 290.88 | +2.0 / +10.2 ps | SIGNOFF PASS, 27 checks | closed |
+| `tl1_top` | 313.83 x 345.024 | +27.4 / +11.9 ps | SIGNOFF FAIL on the IR drop alone, 28 checks passed | open (IR drop) |
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock, placed WNS, quadrant | 1,000 ps, WNS within -50 ps | +71.5 ps, TNS 0 | `make test` (run table, Runs), commit f3c43be | met at placement |
-| core clock, placed WNS, address/tag | 1,000 ps, WNS within -50 ps | -46.4 ps, TNS -2,590 | run record Address/tag partition, placed timing, third round, commit a030f57 | met at placement |
-| core clock, placed WNS, top (estimate) | 1,000 ps, WNS within -50 ps | +71.1 ps, TNS 0 | run table (Runs), commit f3c43be | met at placement, estimate |
-| whole sign-off, quadrant | SIGNOFF PASS | SIGNOFF OPEN (22 pass; bench, coverage, mutants, gatesim, electrical pending) | `signoff run` with `--record`, commit c7052fa (run record Quadrant, routed layout and first sign-off) | open |
-| quadrant after routing, SS / FF | setup and hold slack not negative | setup +54.0 ps, hold +4.4 ps | same run | met |
-| quadrant clock | skew within 100 ps, port registers within 30 ps of the mean, clock pin slew 60 ps | skew 18.6 ps, port skew 10.8 ps, slew 29.0 ps | same run | met |
-| quadrant DRC, LVS, IR drop | no marker, no open or short, 0.8% | 0 markers, 0 opens and shorts, 0.36% | same run | met |
-| address/tag at global route (trial) | setup not negative | -47.6 ps, hold +10.1 ps | run record Address/tag partition, clock tree and global route | open |
-| throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, sign-off bench check at commit b3e570b | met on RTL |
-| hit latency | at most 12 cycles | 10 (asserted) | bench run `test=workload`, commit b3e570b | met on RTL |
-| data-bank conflict cost | one cycle per extra word (interface specification) | 88 and 252 cycles against 79 and 157 | bench run `test=layout` | open, listed in signoff/pending |
-| request queue depth | 4 to 12, one quad per cycle | 8 (7 would be nearer the planned size but halves conflict throughput) | run record Queue depth | chosen |
-| cells as placed | about 111,000 | 100,077 synthesized (4 x 14,353 + 25,289 + 17,376); 123,298 placed (4 x 16,214 + 27,887 + 30,555) | `make synth` and `make check-slvt` at commit f3c43be | estimate, placement only |
-| SLVT share | at most 32% of cells | 0.0% at every level | `make check-slvt`, commit f3c43be | met at placement |
-| utilization | quadrant 53%, address/tag 52% | 51.5%, 53.1% | `make check-floorplan-LEVEL` | near target |
-| miss handling model check | both models pass | pass, 2.6 million states | `make model`, Trnava-TL1 miss handling: protocol and model check | closed |
-| constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | closed |
-| skew across the hierarchy | at most 100 ps | not measured | no flat timing yet | open |
-| idle standard-cell power | at most 15% of full load | not measured | needs the routed top | open |
-| static IR drop, top and address/tag | 2.2% at the top, 0.8% in each partition | not measured | not routed yet | open |
-| DRC, LVS, top and address/tag | none | not run | no GDS yet | open |
+| core clock after routing, every level | setup and hold slack not negative at SS and FF, both modes | quadrant +37.4 / +14.9 ps, address/tag +2.0 / +10.2 ps, top +27.4 / +11.9 ps | sign-off slack check, commit 593f8e3 | met |
+| skew at the port registers | within 50 ps of the mean | quadrant 18.2 ps, address/tag 18.2 ps, top 26.7 ps | sign-off clocks check | met |
+| skew across the hierarchy | at most 100 ps | 108.1 ps at SS, 74.2 ps at FF (flat timing of the three sign-off outputs) | `make check-hierarchy-skew` | open, in `signoff/pending` |
+| static IR drop | 0.8% in each partition, 2.2% at the top | quadrant 0.36%, address/tag 0.65%, top 4.10% on VDD and 6.72% on VSS | sign-off ir check | partitions met, top open |
+| DRC and LVS | no marker, no open or short | quadrant and address/tag clean, top clean | sign-off drc and lvs checks | met |
+| throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, every sign-off run | met |
+| hit latency | at most 12 cycles | 10 (asserted by the bench) | bench run `test=workload` | met |
+| data-bank conflict cost | as the interface specification states | every case of `test=layout` exact | run record Conflict throughput | met |
+| coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage check | met |
+| mutants | 26 of 30, 14 of 20 in control | quadrant 27 and 18, address/tag 27 and 18, top 29 and 18 | sign-off mutants check | met |
+| request queue depth | 4 to 12, one quad per cycle | 8 | run record Queue depth | chosen |
+| cells as placed | about 111,000 | 120,979 placed (4 x 16,154 + 27,712 + 28,651), 144,450 routed (4 x 18,500 + 29,236 + 41,214) | `checks/slvt_share.py` on the placed and routed DEFs, commit 593f8e3 | 9% over at placement, 1,249 of the top's cells are port buffers |
+| SLVT share | at most 32% of cells | 4.7% of all cells as routed (address/tag 23.0%, other levels 0%) | `make check-slvt` and `checks/slvt_share.py` on the final DEFs | met |
+| utilization | quadrant 53%, address/tag 52% | placed 52.9% and 52.1%, routed 54.0% and 54.2% | `make check-utilization` and `checks/utilization.py` on the placed DEFs | met |
+| plain top channels | at most 12 um | 8.316 um (column to quadrant 0) | `make check-channels` | met |
+| idle standard-cell power | at most 15% of full load | 3.1% (1.662 mW idle against 54.232 mW) | `make check-idle-power` | met |
+| flat timing of the hierarchy | setup and hold at SS and FF, both modes | setup +38.9 ps (func SS), hold +10.2 ps (func FF), TNS 0 in all four views | `make check-flat-timing` | met |
+| miss handling model check | both models pass | pass, 2.6 million states | `make model` | met |
+| constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | met |
 | ECO revision (quad in to the north edge) | signs off with the frozen clock tree | not started | | open |
 
 ## What is open
 
-- Routing, GDS and whole `signoff run` of the address/tag partition and the top, partition
-  views for each corner from routed layouts, flat timing across the hierarchy, and the figures
-  that need the routed top (skew across the hierarchy, idle power).
-- Setup of the address/tag partition at global route (-47.6 ps): the router's wires cost the
-  tap address unit's clock-gate enables about 30 ps.
-- The quadrant's 40 request inputs that drive logic with no port buffer.
-- The data-bank conflict throughput of the interface specification: at a queue depth of 8, a
-  bank's entries are held for about eleven cycles, so four words in one bank cost about 5.5
-  cycles a quad. It stands in `signoff/pending`.
-- Mutants and coverage: the sign-off command draws mutants and measures coverage only when
-  every bench run passes, so both wait on the layout run's throughput miss.
-- The ECO revision.
+- Static IR drop at the top: 4.10% on VDD and 6.72% on VSS against 2.2%. The M8 and M9
+  mesh feeds VSS at half as many points as VDD, and the sign-off command adds each SRAM's
+  2.5 mW to its Liberty power (42.6 mW of a quadrant's 50.3 mW, where the specification gives
+  20 mW). It stands in `signoff/pending`.
+- Skew across the hierarchy: 108.1 ps at SS against 100 ps, set by one tag SRAM clocked early
+  and the quadrant SRAMs one buffer after their leaves (99.8 ps without that SRAM). It stands
+  in `signoff/pending`.
+- The address/tag partition's global routing ends with 5,013 tracks of overflow on M3 and M5,
+  which detailed routing clears. Its setup slack at sign-off is +2.0 ps.
+- The scan shift simulation runs on the placed quadrant's chains only, not yet on the
+  address/tag partition and the top.
+- The CI test takes about 18 minutes, most of it in the top's mutants.
+- The ECO revision has not been started.
 
 ## Building and testing
 
 The CI test command is `make test`. It runs, for every level, `signoff run --only
-lock,design,bench` (the testbench on RTL), synthesis of every level, the quadrant through
-placement with its placed netlist proved equal to the RTL, the project's own checks, and
-`signoff run --early` at every level. It takes about ten minutes on 15 cores.
+lock,design,bench,coverage,mutants` (the testbench on RTL, coverage and the drawn mutants),
+synthesis of every level, the quadrant through placement with its placed netlist proved equal
+to the RTL, the project's own checks, and `signoff run --early` at every level. It takes about
+18 minutes on 15 cores.
 
 Other targets:
 
 - `make model`: the Murphi models of the miss handling (needs the rumur package).
 - `make synth`, `make place-LEVEL`, `make equiv`, `make early`.
-- `make signoff`: every level through sign-off, partitions first (not yet complete).
+- `make signoff`: every level through sign-off, partitions first.
+- `make own-checks-layout`: flat timing, skew across the hierarchy, channels, utilization and
+  idle power, on the outputs of the three sign-off runs.
 
 The project needs the installed sign-off command `signoff`, the OpenROAD flow scripts with the
 ASAP7 platform (`FLOW_HOME`), Verilator and Python 3. Synthesis, layout, simulation and
