@@ -7,19 +7,34 @@ check-reset-x: $(RESET_X_FILES)
 	grep -E '^(core samples|RESET X)' $(OWN_CHECKS_DIR)/reset_x/sim.log
 	grep -qx 'RESET X PASS' $(OWN_CHECKS_DIR)/reset_x/sim.log
 
+# SCAN SHIFT
 # The chain trace writes the lengths for the run even when it finds another fault, so that
 # the shift shows what the fault does. No lengths means a broken chain, and no run.
-check-scan: $(SCAN_NETLIST) checks/scan_chains.py checks/scan_harness.sv
-	mkdir -p $(OWN_CHECKS_DIR)/scan
-	status=0; \
-	python3 checks/scan_chains.py $(SCAN_NETLIST) $(OWN_CHECKS_DIR)/scan | tee $(OWN_CHECKS_DIR)/scan/trace.log || status=1; \
-	test -s $(OWN_CHECKS_DIR)/scan/chains.args || exit 1; \
-	$(SIM_TOOL) sim --top scan_harness --cache $(OWN_CHECKS_DIR)/scan/cache -nospecify \
-	    -f $(OWN_CHECKS_DIR)/scan/chains.args $(addprefix -v ,$(CELL_MODELS)) $(SCAN_FILES) \
-	    > $(OWN_CHECKS_DIR)/scan/sim.log 2>&1 || status=1; \
-	grep -E '^(chain [0-9]+ cycle|chain [0-9]+:|SCAN SHIFT)' $(OWN_CHECKS_DIR)/scan/sim.log || tail -n 30 $(OWN_CHECKS_DIR)/scan/sim.log; \
-	grep -qx 'SCAN SHIFT PASS' $(OWN_CHECKS_DIR)/scan/sim.log || status=1; \
-	exit $$status
+# Arguments: output folder, netlists, chain plan, held inputs.
+define scan_shift
+mkdir -p $1
+status=0; \
+python3 checks/scan_chains.py $1 $2 $(addprefix --plan ,$3) $(addprefix --hold ,$4) | tee $1/trace.log || status=1; \
+test -s $1/chains.args || exit 1; \
+result=0; \
+timeout $(SCAN_TIME_LIMIT) $(SIM_TOOL) sim --top scan_harness --cache $1/cache -nospecify -f $1/chains.args \
+    $(addprefix -v ,$(CELL_MODELS)) $(SCAN_MODELS) $1/netlist_rvt.v $1/scan_dut.sv checks/scan_harness.sv \
+    > $1/sim.log 2>&1 || result=$$?; \
+test $$result -ne 124 || echo "FAULT the simulation ran over $(SCAN_TIME_LIMIT) s and was stopped"; \
+test $$result -eq 0 || status=1; \
+grep -E '^(chain [0-9]+ cycle|chain [0-9]+:|SCAN SHIFT)' $1/sim.log || tail -n 30 $1/sim.log; \
+grep -qx 'SCAN SHIFT PASS' $1/sim.log || status=1; \
+exit $$status
+endef
+
+check-scan: $(SCAN_NETLIST) $(SCAN_SOURCES)
+	$(call scan_shift,$(OWN_CHECKS_DIR)/scan,$(SCAN_NETLIST),$(SCAN_PLAN),$(SCAN_HOLD))
+
+check-scan-addr-tag: $(SCAN_ADDR_TAG_NETLIST) $(SCAN_SOURCES)
+	$(call scan_shift,$(OWN_CHECKS_DIR)/scan_addr_tag,$(SCAN_ADDR_TAG_NETLIST),$(SCAN_ADDR_TAG_PLAN),$(SCAN_ADDR_TAG_HOLD))
+
+check-scan-hierarchy: $(SCAN_TOP_NETLISTS) $(SCAN_SOURCES)
+	$(call scan_shift,$(OWN_CHECKS_DIR)/scan_hierarchy,$(SCAN_TOP_NETLISTS),$(SCAN_TOP_PLAN),$(SCAN_TOP_HOLD))
 
 # FLAT TIMING SESSIONS
 # Each view of the flat timing is a session of its own in the layout tool.
