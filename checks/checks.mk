@@ -16,9 +16,16 @@ RESET_X_DESIGN = $(if $(RESET_X_RTL),$(patsubst rtl/%,$(RESET_X_RTL)/%,$(call de
 RESET_X_FILES = $(RESET_X_DESIGN) $(wildcard model/sram/*.sv) checks/reset_harness.sv
 
 # SCAN SHIFT
-# The placed quadrant, written from its database by the rule of the placed netlists.
+# The placed quadrant, written from its database by the rule of the placed netlists. A chain of
+# the plan is INDEX:CLOCK, or INDEX:CLOCK:INSTANCE.CHAIN where a partition's chain is joined whole
+# to the level's ports. Held inputs keep their value through the shift, and the other functional
+# inputs are random. A simulation still running after SCAN_TIME_LIMIT seconds is stopped and fails.
 SCAN_NETLIST = build/tl1_quadrant/placed/tl1_quadrant.v
-SCAN_FILES = model/sram/fakeram_256x64.sv $(OWN_CHECKS_DIR)/scan/netlist_rvt.v checks/scan_harness.sv
+SCAN_PLAN = 0:clk 1:clk
+SCAN_HOLD = rst=0
+SCAN_MODELS = model/sram/fakeram_256x64.sv model/sram/fakeram7_64x28.sv
+SCAN_SOURCES = checks/scan_chains.py checks/scan_harness.sv
+SCAN_TIME_LIMIT = 600
 
 # SLVT SHARE
 # Every level that has been placed, at its placed DEF.
@@ -30,8 +37,10 @@ check-slvt:
 
 # OWN CHECKS ON LAYOUTS
 # These need routed levels, or placed ones for an estimate, so CI leaves them out.
-.PHONY: own-checks-layout check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power
-own-checks-layout: check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power
+.PHONY: own-checks-layout check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power \
+	check-scan-addr-tag check-scan-hierarchy
+own-checks-layout: check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power \
+	check-scan-addr-tag check-scan-hierarchy
 
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$1_nldm_211120.lib.gz \
@@ -52,6 +61,19 @@ corner_spefs = $(SIGNOFF_TOP_OUT)/parasitics/$1.spef $(foreach pair,$(call block
 $(sort $(FINAL_NETLISTS) $(foreach corner,SS FF TT,$(call corner_spefs,$(corner)))):
 	@echo "FAULT $@ is missing: sign off its level, or name another output folder"
 	@exit 1
+
+# SCAN SHIFT OF THE SIGNED-OFF LEVELS
+# The address/tag partition on its own, and the top with both partitions linked in, one quadrant
+# module for all four instances. Every top chain runs from the top's own ports, in the order
+# that Trnava-TL1 interface gives in section Scan.
+SCAN_ADDR_TAG_NETLIST = $(SIGNOFF_ADDR_TAG_OUT)/layout/final.v
+SCAN_ADDR_TAG_PLAN = 0:clk 1:clk
+SCAN_ADDR_TAG_HOLD = rst=0
+SCAN_TOP_NETLISTS = $(FINAL_NETLISTS)
+SCAN_TOP_PLAN = 0:clk:u_quadrant0.0 1:clk:u_quadrant0.1 2:clk:u_quadrant1.0 3:clk:u_quadrant1.1 \
+	4:clk:u_quadrant2.0 5:clk:u_quadrant2.1 6:clk:u_quadrant3.0 7:clk:u_quadrant3.1 \
+	8:clk:u_addr_tag.0 9:clk:u_addr_tag.1 10:clk 11:clk 12:clk 13:pclk
+SCAN_TOP_HOLD = rst_n=1 presetn=1
 
 # FLAT TIMING
 # Every level at once, one session for each mode and corner, since a session with several

@@ -1,37 +1,21 @@
-// Shifts a pattern through each scan chain of the placed quadrant and checks where and how it arrives.
+// Shifts a pattern through every scan chain of a netlist and checks where and how it arrives.
 `timescale 1ns/1ps
 module scan_harness;
+  import scan_dut_pkg::*;
 
-  localparam int CHAINS = 2;
   localparam int PATTERN_TAIL = 200;   // bits checked at scan_out beyond the longest chain
   localparam int ERRORS_SHOWN = 10;
 
-  logic              clk = 1'b0;
-  logic [CHAINS-1:0] scan_in = '0;
-  logic [CHAINS-1:0] scan_out;
+  logic                  clk = 1'b0;
+  logic [CHAINS-1:0]     scan_in = '0;
+  logic [CHAINS-1:0]     scan_out;
+  logic [NOISE_BITS-1:0] noise = '0;
 
-  tl1_quadrant dut (
-    .clk          (clk),
-    .rst          (1'b0),
-    .scan_en      (1'b1),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .req_valid    (4'd0),
-    .req_slot     (36'd0),
-    .req_mask     (64'd0),
-    .req_lane     (8'd0),
-    .req_seq      (20'd0),
-    .req_wait     (4'd0),
-    .fill_valid   (1'b0),
-    .fill_slot    (9'd0),
-    .fill_data    (256'd0),
-    .fill_idle    (),
-    .advance      (1'b0),
-    .advance_last (1'b0),
-    .clear_now    (),
-    .clear_next   (),
-    .gather_data  (),
-    .gather_mask  ()
+  scan_dut dut (
+    .clock    (clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out),
+    .noise    (noise)
   );
 
   // CHAIN LENGTHS
@@ -91,6 +75,8 @@ module scan_harness;
         scan_in[chain] = lfsr[chain][0];
       end
       sent.push_back(scan_in);
+      foreach (noise[bit_index])
+        noise[bit_index] = 1'($urandom);
 
       #1 clk = 1'b1;
       #5 clk = 1'b0;

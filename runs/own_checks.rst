@@ -90,20 +90,22 @@ Scan shift in the placed quadrant
 ---------------------------------
 
 ``checks/scan_chains.py`` reads the placed netlist of ``tl1_quadrant``, which the Makefile
-writes from the placed database, and traces each chain from ``scan_in`` through every ``SI``
-to the flop's ``QN``, across buffers and inverters, up to ``scan_out``. It counts each
-chain's flops and inversions, checks that every flop is a scan flop on exactly one chain, and
-that the ``SE`` pin of every scan flop and every clock gate is ``scan_en`` through buffers and
-an even number of inverters. It writes the lengths and inversions for the simulation, and a
-copy of the netlist with its LVT and SLVT cells named by their RVT twins, since the kit models
-RVT alone and the flavours share their function.
+writes from the placed database, and traces each chain from ``scan_in`` through every ``SI`` to
+the flop's ``QN``, across buffers and inverters, up to ``scan_out``. It counts each chain's
+flops and inversions, checks that every flop is a scan flop on exactly one chain, that each
+chain runs on the clock that ``SCAN_PLAN`` gives it, and that the ``SE`` pin of every scan flop
+and every clock gate is ``scan_en`` through buffers and an even number of inverters. It writes
+the lengths and inversions for the simulation, and a copy of the netlist with its LVT and SLVT
+cells named by their RVT twins, since the kit models RVT alone and the flavours share their
+function.
 
 ``checks/scan_harness.sv`` then simulates the copy in four states with the kit's cell models
-and the SRAM model, timing checks off. ``scan_en`` is high, ``clk`` runs at 10 ns and the
-other inputs are low. A pseudo-random pattern, 200 bits longer than the longest chain, enters
-each ``scan_in``. Since every flop starts unknown, a chain of n flops must show X at
-``scan_out`` for exactly n cycles, and then the bit sent n cycles before, inverted where the
-trace says so.
+and the SRAM model, timing checks off. ``scan_en`` is high, ``clk`` runs at 10 ns and ``rst``
+is held low. The other inputs take new random values in every cycle, so that a flop or clock
+gate that still heeds them in shift mode fails. A pseudo-random pattern, 200 bits longer than
+the longest chain, enters each ``scan_in``. Since every flop starts unknown, a chain of n flops
+must show X at ``scan_out`` for exactly n cycles, and then the bit sent n cycles before,
+inverted where the trace says so.
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +214,10 @@ counted without complaint. The reader now refuses a component whose master is no
 Checks on layouts
 -----------------
 
-Five more checks read the layouts, so CI, which runs before any level is routed, leaves them
-out. ``make -j2 own-checks-layout`` runs them all. Each prints one summary line with its
-figure, leaves its log in ``build/own_checks/CHECK``, and exits non-zero on a fault or when an
-input is missing or cannot be read.
+Seven more checks read the layouts, so CI, which runs before any level is routed, leaves them
+out. ``make -j2 own-checks-layout`` runs them all. Each leaves its log in
+``build/own_checks/CHECK``, and exits non-zero on a fault or when an input is missing or cannot
+be read.
 
 .. list-table::
    :header-rows: 1
@@ -250,12 +252,22 @@ input is missing or cannot be read.
      - 15%
      - not run, no routed top
      - 4.9% on stand-ins (estimate)
+   * - scan shift, address/tag partition
+     - ``make check-scan-addr-tag``
+     - every chain shifts
+     - pass, routed netlist
+     - chains of 2,355 and 2,355 flops
+   * - scan shift, whole hierarchy
+     - ``make check-scan-hierarchy``
+     - every chain shifts, in the planned order
+     - pass, routed netlists
+     - 14 chains, 29,558 flops
 
 The flat timing, the skew and the idle power read the final netlist and parasitics of every
 level from its sign-off output, ``build/signoff/LEVEL/layout/final.v`` and
 ``build/signoff/LEVEL/parasitics/CORNER.spef``. The make variables ``SIGNOFF_TOP_OUT``,
-``SIGNOFF_ADDR_TAG_OUT`` and ``SIGNOFF_QUADRANT_OUT`` name other folders of the same form. A
-missing file stops the check with its name:
+``SIGNOFF_ADDR_TAG_OUT`` and ``SIGNOFF_QUADRANT_OUT`` name other folders of the same form. The
+two scan checks read the final netlists alone. A missing file stops the check with its name:
 
 .. code-block:: text
 
@@ -540,10 +552,159 @@ and the check fails:
    FAULT idle draws 29.8% of the full load, over 15%
    idle power: standard cells 16.549 mW idle against 55.583 mW at full load, 29.8%, limit 15%: FAIL
 
+Scan shift across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-scan-addr-tag`` runs the scan shift check on the address/tag partition's final
+netlist, as ``make check-scan`` does on the placed quadrant. ``make check-scan-hierarchy`` links
+the three final netlists, with one ``tl1_quadrant`` module for all four instances, and shifts
+all 14 chains from the top's own ``scan_in`` to its ``scan_out`` ports. Neither input exists
+in CI, which places the quadrant alone.
+
+The trace works level by level, partitions first. Where a chain reaches a partition's
+``scan_in[k]``, it is counted with the length and inversion of that partition's chain k and
+followed on from the partition's ``scan_out[k]``. At every level the trace checks that:
+
+- every flop is a scan flop on exactly one chain, and every partition chain is on exactly one
+  top chain,
+- the ``SE`` pin of every scan flop and clock gate, and the ``scan_en`` pin of every partition,
+  is ``scan_en`` through buffers and an even number of inverters,
+- all flops of a chain are clocked from one input port with one polarity, followed back
+  through buffers, inverters and clock gates. No chain changes clock, so the design needs no
+  lockup latch, and the trace would stop at one,
+- the top's chains follow the plan (``SCAN_TOP_PLAN``) taken from *Trnava-TL1 interface*,
+  section Scan. Chains 0 to 9 each pass exactly one partition chain, in the order of its table,
+  and no top flop. Chains 10 to 12 hold top flops on ``clk`` and chain 13 top flops on
+  ``pclk``.
+
+The trace also writes the harness's wrapper of the netlist (``scan_dut.sv``). Every clock root
+follows the harness clock, so ``clk`` and ``pclk`` run together at 10 ns. The resets are held
+inactive (``rst_n`` and ``presetn`` high at the top, ``rst`` low in a partition), and the other
+functional inputs are random in every cycle, as for the quadrant.
+
+Sign-off had not yet written the address/tag partition's output or a full top output, so the
+runs below read netlists that the layout tool wrote from each level's routed database
+(``6_final.odb``), named with ``SCAN_ADDR_TAG_NETLIST`` and ``SCAN_TOP_NETLISTS``. The top's
+netlist from its IR drop run and the quadrant's sign-off netlist give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top chains
+     - level
+     - flops
+     - inverting
+     - clock
+   * - 0, 2, 4, 6
+     - ``u_quadrant0`` to ``u_quadrant3``, chain 0
+     - 2,347
+     - yes
+     - ``clk``
+   * - 1, 3, 5, 7
+     - ``u_quadrant0`` to ``u_quadrant3``, chain 1
+     - 2,348
+     - no
+     - ``clk``
+   * - 8, 9
+     - ``u_addr_tag``, chains 0 and 1
+     - 2,355
+     - yes
+     - ``clk``
+   * - 10, 11, 12
+     - ``tl1_top``
+     - 2,002
+     - no
+     - ``clk``
+   * - 13
+     - ``tl1_top``
+     - 62
+     - no
+     - ``pclk``
+
+Every chain showed X at ``scan_out`` for exactly its length and then delivered every checked
+bit. All 29,558 flops (6,068 in the top, 4,710 in the address/tag partition and 4,695 in each
+quadrant) are on a chain, and all 108, 435 and 551 clock gates and the five partitions' scan
+enables are on ``scan_en``. The linked design holds 140,899 standard cells and 40 SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trace (s)
+     - simulation (s)
+     - whole target (s)
+   * - ``make check-scan-addr-tag``
+     - 1.8 to 2.7
+     - 1.2
+     - 3 to 6
+   * - ``make check-scan-hierarchy``
+     - 6 to 8
+     - 3.6 to 4.5
+     - 9.5 to 17
+
+The spread comes from other jobs on the machine. The hierarchy's trace peaks at 0.2 GB and its
+simulation at 0.6 GB. A simulation that runs longer than ``SCAN_TIME_LIMIT`` (600 s) is stopped
+and fails.
+
+Copies of the routed netlists in a scratch folder (``$SCRATCH``) show the check failing. In the
+first, the quadrant module skips one flop of chain 1. The flop's ``SI`` is tied to ``1'b0``, and
+the next flop's ``SI`` takes the net before it. Each quadrant's chain 1 is one flop shorter,
+and the skipped flop is on no chain. The simulation agrees with the shorter trace, and the
+check fails on the trace:
+
+.. code-block:: text
+
+   $ make check-scan-hierarchy SCAN_TOP_NETLISTS="$SCRATCH/tl1_top.v $SCRATCH/tl1_addr_tag.v $SCRATCH/quadrant_short.v"
+   tl1_quadrant:
+     chain 0: 2347 flops, inverting, clk
+     chain 1: 2347 flops, inverting, clk
+     flops 4695, on chains 4694, SE on scan_en 4695
+   FAULT tl1_quadrant: 1 of 4695 flops on no chain, first \u_gather.gather_data[394]$_DFFE_PP_
+   ...
+   SCAN SHIFT PASS
+   make: *** [tools/checks_tools.mk:37: check-scan-hierarchy] Error 1
+
+In the second, one ``SI`` of top chain 12 (``u_texel_out.g_skid[1].g_slot[8].data_q[50]``) is
+tied to ``1'b0``. The chain breaks, so nothing is simulated:
+
+.. code-block:: text
+
+   FAULT tl1_top: chain 12 after 501 flops reaches no flop and no scan_out
+   FAULT tl1_top: 1501 of 6068 flops on no chain, first \u_collector.lanes_q[12][0]$_DFFE_PP_, ...
+
+In the third, ``u_quadrant0`` and ``u_quadrant1`` trade their ``scan_in`` and ``scan_out``
+nets. Every chain still shifts, and only the plan finds the change:
+
+.. code-block:: text
+
+   FAULT tl1_top: chain 0 runs through u_quadrant1 chain 0, planned through u_quadrant0 chain 0
+   FAULT tl1_top: chain 1 runs through u_quadrant1 chain 1, planned through u_quadrant0 chain 1
+   FAULT tl1_top: chain 2 runs through u_quadrant0 chain 0, planned through u_quadrant1 chain 0
+   FAULT tl1_top: chain 3 runs through u_quadrant0 chain 1, planned through u_quadrant1 chain 1
+   SCAN SHIFT PASS
+
+The check also fails without the address/tag netlist, which is then named, without the
+sign-off outputs, and with ``SCAN_TIME_LIMIT=1``:
+
+.. code-block:: text
+
+   FAULT tl1_top: u_addr_tag is a tl1_addr_tag, which no netlist defines
+   FAULT build/signoff/tl1_top/layout/final.v is missing: sign off its level, or name another output folder
+   FAULT the simulation ran over 1 s and was stopped
+
+Each of these exits with 2 from make.
+
+Some faults are not seen. The order of the flops within a chain is compared with nothing, so
+a chain reordered inside itself passes, since it still shifts. The simulation has no delays,
+so it shows connections, clocks and enables, and the flat timing's shift mode covers the
+shift's timing. The rule of *Trnava-TL1 specification* (section Scan and clock gating) that a
+chain never ends on the first flop of a synchronizer is not checked. None of the 14 chains ends
+on one.
+
 Running on the signed-off levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Once sign-off has run on all three levels, ``make -j2 own-checks-layout`` runs the five checks
+Once sign-off has run on all three levels, ``make -j2 own-checks-layout`` runs the seven checks
 on its outputs, and ``make check-channels`` and ``make check-utilization`` take the routed DEFs
 as soon as they are in ``build/LEVEL/final``. A run on other outputs names their folders, as
 for the stand-ins here:

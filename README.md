@@ -60,8 +60,9 @@ below, with those that have not run marked so.
   in `signoff/pending`.
 - The address/tag partition's global routing ends with 5,013 tracks of overflow on M3 and M5,
   which detailed routing clears. Its setup slack at sign-off is +2.0 ps.
-- The scan shift simulation runs on the placed quadrant's chains only, not yet on the
-  address/tag partition and the top.
+- The scan shift simulation of the address/tag partition and of all 14 chains of the whole
+  hierarchy (`make check-scan-addr-tag`, `make check-scan-hierarchy`) has passed on netlists
+  written from the routed databases, not yet on the sign-off outputs of all three levels.
 - The CI test takes about 18 minutes, most of it in the top's mutants.
 - The ECO revision has not been started.
 
@@ -78,8 +79,9 @@ Other targets:
 - `make model`: the Murphi models of the miss handling (needs the rumur package).
 - `make synth`, `make place-LEVEL`, `make equiv`, `make early`.
 - `make signoff`: every level through sign-off, partitions first.
-- `make own-checks-layout`: flat timing, skew across the hierarchy, channels, utilization and
-  idle power, on the outputs of the three sign-off runs.
+- `make own-checks-layout`: flat timing, skew across the hierarchy, channels, utilization,
+  idle power, and the scan shift of the address/tag partition and of the whole hierarchy, on
+  the outputs of the three sign-off runs.
 
 The project needs the installed sign-off command `signoff`, the OpenROAD flow scripts with the
 ASAP7 platform (`FLOW_HOME`), Verilator and Python 3. Synthesis, layout, simulation and
