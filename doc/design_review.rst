@@ -3,10 +3,10 @@ Trnava-TL1 design review
 
 The plan was reviewed before any design work, against the requirements and the plan alone.
 Each finding below was shown with a concrete failing case, and the plan was fixed before the
-RTL was written. Findings R1 to R13 come from that review. S1 to
-S5 come from a second reading of the fixed plan, made in the same way. Every fix is now part of
-*Trnava-TL1 specification*, the interface specification (*Trnava-TL1 interface*) and *Trnava-TL1
-partitions and their boundaries*.
+RTL was written. Findings R1 to R13 come from that review. S1 to S5 come from a second reading
+of the fixed plan, made in the same way, and have a table of their own at the end. Every fix is
+now part of *Trnava-TL1 specification*, the interface specification (*Trnava-TL1 interface*) and
+*Trnava-TL1 partitions and their boundaries*.
 
 The model runs are those of *Trnava-TL1 miss handling: protocol and model check*. Both models
 pass as documented, and every run with a rule removed (``mut_*``, ``messages_r5``) finds its
@@ -169,53 +169,84 @@ A later change to the architecture is reviewed in the same way and added here.
        placed partition's limit is stage 3, not stage 1 (run record Address/tag, placement
        density). Flat timing not yet run. The latency assertion of bench run ``workload``
        passes.
+
+Second reading
+--------------
+
+The second reading went back to the miss handling, invalidate and the reset crossing. Each
+bench check in the table below was also run on a copy of the RTL with its rule taken out (for
+S5, with a 6 ns core reset on the unchanged RTL), and it was kept only once it failed there.
+
+S2 and S3 could not be shown that way. Their rules act only while a bank holds a fill word, and
+no bench run gets a bank to hold one, because the reader of the old line would have to stay
+ready and unserved for eight cycles after it is queued. In the runs a ready entry waits three
+cycles at most (run record *Coverage*). With the victim bar, the fill port's wait for empty
+buffers or the arrival compare taken out, every bench run still passes, so these three rules
+rest on the model runs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
    * - S1
-     - Quad 0 still reads line A in slot s when quad 1's miss on line B takes slot s as its
-       victim. Quad 1's entry waits for B's fill. The conflict pick reads slot s for quad 0 and
-       grants every entry on slot s, so quad 1's waiting entry takes A's word.
+     - Slot s holds line A and quad 1 hits it. A fill write takes the bank's pick in the cycle in
+       which quad 1's entry is queued. Quad 2 misses line C into slot s on the same word, and its
+       waiting entry is queued before the pick on slot s, which would hand it A's word.
      - high
      - The pick grants only entries that are valid, not waiting, not served and on the picked
        slot (*Trnava-TL1 partitions and their boundaries*, Bank rules).
-     - Model run ``mut_a`` (queue depth two, two quads) fails without the rule, and
-       ``pipeline_nq2`` passes with it. Bench run ``miss_cases`` (TL1-MISS-a) passes.
+     - Bench run ``miss_cases``, phase TL1-MISS-a with a pick beside a waiting entry. A is
+       present and B pending in the other way, a reader of A and a miss on C go back to back,
+       and B's fill is released 0 to 6 cycles later. With the grant blind to the wait flag the
+       run fails on a texel of C. The two-pass TL1-MISS-a never reaches this state. Model run
+       ``mut_a`` fails without the rule, and ``pipeline_nq2`` passes with it.
    * - S2
-     - Line B's fill into slot s is accepted, but one bank holds its word behind an old reader.
-       Slot s is then chosen again as the victim for line C, and a request for C waits on
-       slot s. When the held word of B is written, it wakes the entry that waits for C, which
-       reads B's word.
+     - Line B's fill into slot s is accepted while one bank still holds B's word behind a
+       reader of the old line. Slot s is chosen again for line C, and the held word of B wakes
+       C's waiting entry when it is written.
      - high
      - A slot cannot be a victim until all sixteen banks have written its fill
        (``fill_drained``).
-     - Model runs ``mut_b`` and ``mut_b_nq3`` (three quads, queue depth two) fail without the rule,
-       and ``pipeline_nq3`` passes with it. Bench run ``miss_cases`` (TL1-MISS-b with two and three
-       quads) passes.
+     - Model runs ``mut_b`` and ``mut_b_nq3`` fail without the rule, and ``pipeline_nq3`` passes
+       with it. Bench run ``miss_cases`` (TL1-MISS-b, two and three quads) passes, but it also
+       passes without the bar, since no run holds a fill word.
    * - S3
-     - A fill clears its miss entry, and a request that leaves after the clear carries no wait
-       flag. If the fill's word reaches that bank's buffer later, or an earlier fill's word
-       still occupies it, the request is picked first and reads the old word from the SRAM.
+     - A fill clears its miss entry, and a request sent after the clear carries no wait flag.
+       If the bank still held the new word, or an earlier fill's word, the request would read
+       the old line from the SRAM.
      - high
-     - A fill is looked up only when every bank's buffer is empty. Its words are written into
-       all sixteen buffers in the cycle of ``fill_accept``. An arriving request compares its
-       slot with the held word and waits for it.
+     - A fill is looked up only when every buffer is empty and the previous fill has drained.
+       Its words reach all sixteen buffers at ``fill_accept``, and a request that arrives on a
+       held slot waits.
      - Model runs ``mut_c1``, ``mut_c2`` and ``mut_c3`` each fail without their rule. Bench runs
-       ``miss_cases`` (TL1-MISS-c1 to -c3) and ``misses`` (memory side answering in one cycle), not
-       yet passed.
+       ``miss_cases`` (TL1-MISS-c1 to -c3) and ``misses`` pass, and they also pass with the fill
+       port issuing before the buffers are empty or without the arrival compare, for the reason
+       given above.
    * - S4
-     - Invalidate-all waits for an empty pipeline and no outstanding misses, but quads keep
-       being accepted. Under a continuous stream the pipeline never empties, the clear never
-       starts and ``STATUS.INV_BUSY`` stays set.
+     - Invalidate-all waits for an empty pipeline while quads are still accepted. Under a
+       stream that never ends the clear never starts and ``STATUS.INV_BUSY`` stays set.
      - medium
-     - ``quad_in_ready`` is held low from the cycle in which the core receives the command
-       until the clear ends. Quads accepted earlier finish with the old contents (interface
-       specification, Invalidate).
-     - Bench run ``invalidate`` (command in a continuous hit stream) passes.
+     - ``quad_in_ready`` falls within a stated number of ``clk`` cycles of the write to
+       ``CTRL.INVALIDATE`` and stays low until the clear ends (interface specification,
+       Invalidate).
+     - Bench run ``invalidate``, phase with an endless hit stream. ``quad_in_valid`` stays high
+       until ``quad_in_ready`` falls, which must happen within the bound and last longer than
+       the tag clear. Quads before the fall return the old image and quads after the clear the
+       new one. It fails with the command taken out of the quad block, and with a block that
+       waits for the pipeline to empty, which passes the two rounds with a finite stream.
    * - S5
-     - The reset length was derived from the core's pipeline alone, a few ``clk`` cycles. Such
-       a pulse can fall between two ``pclk`` edges. The core's side of a counter read is
-       cleared, the APB domain never sees the reset, and the read waits forever.
+     - A core reset of a few ``clk`` cycles can fall between two ``pclk`` edges. The core's side
+       of a counter read is cleared, the APB domain never sees the reset, and the read waits
+       forever.
      - high
-     - ``rst_n`` is held low for at least 40 ns, four ``pclk`` periods. It is synchronized
-       into the ``pclk`` domain as well, and a counter read that waits for the core ends with
+     - ``rst_n`` is held low for at least 40 ns, four ``pclk`` periods. It is synchronized into
+       the ``pclk`` domain as well, and a counter read that waits for the core ends with
        ``apb_pslverr``.
-     - Bench run ``reset_apb`` (a core reset falling in each ``pclk`` cycle of a counter read), not
-       yet passed.
+     - Bench run ``reset_apb``, second sweep. A core reset of exactly 40 ns falls 0 to 13
+       ``pclk`` cycles into a ``QUADS`` read, with the ``pclk`` phase moved at every step, after
+       a first sweep with 50 ns. With a 6 ns reset the read gets no ``apb_pready``.

@@ -468,11 +468,16 @@ Invalidate
 ~~~~~~~~~~
 
 Writing ``CTRL.INVALIDATE`` sets ``STATUS.INV_BUSY``. From the cycle in which the core receives
-the command, ``quad_in_ready`` stays low. Quads already accepted finish normally with the old
-contents. The core then waits until no quad is in flight and no line request is outstanding
-(fills are still taken), clears every tag bank in 64 cycles, and raises ``quad_in_ready``
-again. ``STATUS.INV_BUSY`` falls after that. A command written while one is running is merged
-into it. A core reset ends the invalidate.
+the command, ``quad_in_ready`` stays low. When no other command is crossing to the core, the core
+receives it no later than 14 ``clk`` cycles after the rising ``pclk`` edge that ends the access
+phase of the write, so ``quad_in_ready`` is low from the 14th rising ``clk`` edge after that
+``pclk`` edge on. The bound is one ``pclk`` cycle in which the command is launched, and four
+``clk`` edges for the two synchronizer flops, a first sample that can resolve one edge late and
+the ready register. Quads already accepted finish normally with the old contents. The core then
+waits until no quad is in flight and no line request is outstanding (fills are still taken),
+clears every tag bank in 64 cycles, and raises ``quad_in_ready`` again. ``STATUS.INV_BUSY``
+falls after that. A command written while one is running is merged into it. A core reset ends
+the invalidate.
 
 Scan
 ----

@@ -364,8 +364,13 @@ bank 0) or at +2,+2 (for bank 1) of a different line that is already present and
 another set. Let the memory side answer some unrelated miss every four cycles; every fill
 write takes a pick cycle, so the bank's queue fills up with ready, unserved entries. Start
 the case's quads while the queue is full. Every case checks every texel against the memory
-image. A cover in the RTL simulation on "fill word held while a ready entry reads its slot"
-confirms that a case reached the hold.
+image. The RTL has a cover on "fill word held while a ready entry reads its slot", which
+would show that a case reached the hold. No bench run hits it: a probe of every bank in the
+runs ``miss_cases``, ``misses``, ``layout`` and ``random``, and in a run at queue depth 12,
+found no fill word held past the cycle after its accept, since no ready entry waits long
+enough behind the others. The recipes below therefore do not reach the hold, and the rules
+of hazards (b) and (c) are shown by the model runs alone (*Trnava-TL1 design review*, second
+reading).
 
 1. **TL1-MISS-a (conflict pick and waiting entries).** P(bank 1). Q0 = pixels A/B0, C/B1,
    B/B1. The quad has three lines in one set, so it is looked up in two passes. Answer C's

@@ -184,10 +184,12 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
    * - reset_apb
      - ``+test=reset_apb``
      - a core reset that falls 0 to 13 ``pclk`` cycles into a ``QUADS`` read, with ``pclk``
-       stretched by 0.1 ns plus 0.43 ns per step so that its phase sweeps ``clk``. The read
-       ends within 12 cycles. It may end without ``apb_pslverr`` only with the value before
-       the reset, and only within four ``pclk`` periods of ``rst_n`` falling. A later read
-       gives the exact count.
+       stretched by 0.1 ns plus 0.43 ns per step so that its phase sweeps ``clk``. The sweep
+       goes once with ``rst_n`` low for 50 ns and once for exactly its minimum of 40 ns, the
+       phase still moving on. The read ends within 12 cycles. It may end without
+       ``apb_pslverr`` only with the value before the reset, and only within four ``pclk``
+       periods of ``rst_n`` falling. A later read gives the exact count. The read takes five
+       ``pclk`` cycles, so the steps from five on fall after its end.
      - S5
    * - gating
      - ``+test=gating``
@@ -199,7 +201,11 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
      - an invalidate in a continuous all-hit stream, twice (the second time written twice,
        to be merged), and once with misses outstanding. ``quad_in_ready`` must fall and rise
        again, ``STATUS.INV_BUSY`` must clear, quads before the command return the old image
-       and quads after it the new one.
+       and quads after it the new one. Between them, an all-hit stream that never ends by
+       itself keeps ``quad_in_valid`` high until ``quad_in_ready`` falls, which must happen
+       within the bound of *Trnava-TL1 interface*, section Invalidate, counted from the
+       ``pclk`` edge that ends the write. ``STATUS.INV_BUSY`` must read 1 while it is low, and
+       it must stay low for at least the 64 cycles of the tag clear.
      - S4
    * - apb
      - ``+test=apb``
@@ -217,10 +223,14 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
      - ``+test=miss_cases``
      - the bench cases TL1-MISS-a, -b (two and three quads), -c1, -c2, -c3 (the -b stimulus
        with the backlog in the other half of the banks), -d, -e (lines present and missing)
-       and -stale, with a one-cycle memory side and fills held per line. TL1-MISS-c2 goes once
-       for each quarter of the data banks. In each tag bank, lines A, B and C of one set are
-       read as A, B, A, B, A, C, A, B, and after the first two only C and the last B may
-       request a line (LRU). Every quad is also held to the latency floor.
+       and -stale, with a one-cycle memory side and fills held per line. TL1-MISS-a also goes
+       with A present and B pending in the other way of the set, a reader of A and a miss on C
+       back to back, and B's fill released 0 to 6 cycles later, so that B's fill write defers
+       the pick of A's reader until C's waiting entry stands on the same slot. C must take A's
+       way at least once. TL1-MISS-c2 goes once for each quarter of the data banks. In each tag
+       bank, lines A, B and C of one set are read as A, B, A, B, A, C, A, B, and after the first
+       two only C and the last B may request a line (LRU). Every quad is also held to the
+       latency floor.
      - S1, S2, S3, R1, R2, R5
    * - random
      - ``+test=random +seed=1``, ``+test=random +seed=2``
@@ -228,6 +238,10 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
        that fills sets), with random gaps, output stalls and memory settings, each ended by an
        invalidate, a core reset, an APB reset or a status read.
      - R10, everything above in mixed order
+
+No run makes a data bank hold a fill word past the cycle after its accept (run record
+*Coverage*). The recipes of TL1-MISS-b and -c1 to -c3 therefore pass with or without the rules
+of S2 and S3, which only the model runs show to be needed.
 
 Figures
 ~~~~~~~

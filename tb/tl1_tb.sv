@@ -237,6 +237,7 @@ module tl1_tb;
   int presetn_low_cycles;
   int presetn_high_cycles;
   logic apb_checks;
+  longint apb_end_cycle;              // clk edges counted by the scoreboard up to the pclk edge that ends a transfer
 
   always @(posedge pclk) begin
     if (!presetn) begin
@@ -280,6 +281,7 @@ module tl1_tb;
       if (apb_pready === 1'b1) begin
         read_data = apb_prdata;
         error = apb_pslverr;
+        apb_end_cycle = cycle;
         break;
       end
       if (cycles > 4 * COUNTER_READ_PCLK) fail($sformatf("APB transfer to 0x%03h gets no apb_pready", address));
@@ -498,6 +500,22 @@ module tl1_tb;
       push(random_quad(spread));
     end
   endtask
+
+  // ENDLESS HIT STREAM
+  // The queue is topped up at the rising edge, so that the feeder never finds it empty and quad_in_valid stays high.
+  logic endless_stream;
+  int stream_index;
+  int stream_gaps;                    // cycles of the stream with quad_in_valid low
+
+  always @(posedge clk) begin
+    if (endless_stream) begin
+      if (!quad_in_valid) stream_gaps++;
+      while (quad_queue.size() < 4) begin
+        push(line_quad(WORKLOAD_BASE, 13'd4, 1'b1, stream_index % 8, (stream_index / 8) % 8, stream_index % 5));
+        stream_index++;
+      end
+    end
+  end
 
   task automatic set_memory(input logic fast, input int minimum, input int maximum, input int ready_percent);
     memory_fast = fast;
@@ -895,51 +913,56 @@ module tl1_tb;
   endtask
 
   // Core reset inside a counter read
-  task automatic run_reset_apb();
-    for (int offset = 0; offset <= COUNTER_READ_PCLK + 1; offset++) begin
-      logic [31:0] data;
-      logic error;
-      int cycles;
-      logic aborted;
-      int earlier;
-      realtime fall_time;
-      realtime end_time;
-      pclk_stretch_ns = 0.1 + 0.43 * offset;
-      push_random(4, 3);
-      wait_idle();
-      earlier = quads_accepted;
-      fall_time = 0;
-      fork
-        begin
-          apb_transfer(1'b0, ADDR_QUADS, '0, data, error, cycles, aborted);
-          end_time = $realtime;
-        end
-        begin
-          @(posedge pclk iff apb_psel);
-          repeat (offset) @(posedge pclk);
-          @(negedge clk);
-          rst_n = 1'b0;
-          fall_time = $realtime;
-          version++;
-          repeat (50) @(negedge clk);
-          rst_n = 1'b1;
-        end
-      join
-      if (cycles > COUNTER_READ_PCLK) fail($sformatf("counter read with a core reset took %0d pclk cycles", cycles));
-      if (!error && data != 32'(earlier)) begin
-        fail($sformatf("counter read cut by a core reset %0d pclk cycles in: QUADS 0x%08h without pslverr, expected %0d",
-                       offset, data, earlier));
+  task automatic reset_in_counter_read(input int offset, input int reset_cycles);
+    logic [31:0] data;
+    logic error;
+    int cycles;
+    logic aborted;
+    int earlier;
+    realtime fall_time;
+    realtime end_time;
+    pclk_stretch_ns = 0.1 + 0.43 * offset;
+    push_random(4, 3);
+    wait_idle();
+    earlier = quads_accepted;
+    fall_time = 0;
+    fork
+      begin
+        apb_transfer(1'b0, ADDR_QUADS, '0, data, error, cycles, aborted);
+        end_time = $realtime;
       end
-      if (!error && end_time - fall_time > STATUS_LAG_PCLK * 10ns) begin
-        fail($sformatf("counter read ended %0.1f ns after rst_n fell without pslverr", (end_time - fall_time) / 1ns));
+      begin
+        @(posedge pclk iff apb_psel);
+        repeat (offset) @(posedge pclk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        version++;
+        repeat (reset_cycles) @(negedge clk);
+        rst_n = 1'b1;
       end
-      progress($sformatf("reset_apb: core reset %0d pclk cycles into a counter read, pslverr %0d after %0d cycles", offset, error,
-                         cycles));
-      wait_quad_ready();
-      push_random(3, 3);
-      wait_idle();
-      expect_counter(ADDR_QUADS, 3, "QUADS after the reset");
+    join
+    if (cycles > COUNTER_READ_PCLK) fail($sformatf("counter read with a core reset took %0d pclk cycles", cycles));
+    if (!error && data != 32'(earlier)) begin
+      fail($sformatf("counter read cut by a core reset %0d pclk cycles in: QUADS 0x%08h without pslverr, expected %0d",
+                     offset, data, earlier));
     end
+    if (!error && end_time - fall_time > STATUS_LAG_PCLK * 10ns) begin
+      fail($sformatf("counter read ended %0.1f ns after rst_n fell without pslverr", (end_time - fall_time) / 1ns));
+    end
+    progress($sformatf("reset_apb: core reset of %0d cycles %0d pclk cycles into a counter read, pslverr %0d after %0d cycles",
+                       reset_cycles, offset, error, cycles));
+    wait_quad_ready();
+    push_random(3, 3);
+    wait_idle();
+    expect_counter(ADDR_QUADS, 3, "QUADS after the reset");
+  endtask
+
+  // The second sweep holds rst_n low for exactly its minimum. The stretch of pclk goes on adding up, so that the
+  // phases differ from the first sweep.
+  task automatic run_reset_apb();
+    for (int offset = 0; offset <= COUNTER_READ_PCLK + 1; offset++) reset_in_counter_read(offset, 50);
+    for (int offset = 0; offset <= COUNTER_READ_PCLK + 1; offset++) reset_in_counter_read(offset, cycles_of_ns(40.0));
   endtask
 
   task automatic run_gating();
@@ -971,6 +994,7 @@ module tl1_tb;
   task automatic run_invalidate();
     int quads_before;
     logic inv_running;
+    logic written;
     set_memory(1'b0, 5, 40, 90);
     out_ready_percent = 100;
     feed_gap_percent = 0;
@@ -1012,6 +1036,59 @@ module tl1_tb;
       wait_inv_done();
       check_counters();
     end
+
+    // The stream never ends by itself, so the command must stop it. The write's access phase ends at a pclk edge, and
+    // quad_in_ready must be low from the edge of the bound on, since quads stop at the core's receipt of the command.
+    progress("invalidate: command in an endless hit stream");
+    for (int line = 0; line < 64; line++) push(line_quad(WORKLOAD_BASE, 13'd4, 1'b1, line % 8, line / 8, 0));
+    wait_idle();
+    written = 1'b0;
+    fork
+      begin
+        int bound;
+        int fall;
+        int low_cycles;
+        bound = cycles_of_ns(2.0 * pclk_half_ns) + INVALIDATE_CLK_EDGES;
+        stream_index = 0;
+        endless_stream = 1'b1;
+        repeat (50) @(negedge clk);
+        stream_gaps = 0;
+        apb_write(ADDR_CTRL, 32'h2);
+        written = 1'b1;
+        while (quad_in_ready === 1'b1) begin
+          if (cycle - apb_end_cycle >= longint'(bound)) begin
+            fail($sformatf("quad_in_ready still high %0d clk cycles after the write to CTRL.INVALIDATE ended, bound %0d",
+                           cycle - apb_end_cycle, bound));
+          end
+          @(negedge clk);
+        end
+        fall = int'(cycle - apb_end_cycle);
+        endless_stream = 1'b0;
+        if (stream_gaps > 0) fail($sformatf("endless stream: quad_in_valid low in %0d cycles before the invalidate", stream_gaps));
+
+        // Quads accepted from here on read the new image, which is set inside the clear as in the rounds above.
+        low_cycles = 0;
+        while (quad_in_ready !== 1'b1) begin
+          @(negedge clk);
+          low_cycles++;
+          if (low_cycles == INVALIDATE_LOW_CYCLES) version++;
+          if (low_cycles > 4000) fail("quad_in_ready does not rise again after an invalidate in an endless stream");
+        end
+        if (low_cycles < TAG_CLEAR_CYCLES) begin
+          fail($sformatf("quad_in_ready low for %0d cycles after an invalidate, shorter than the tag clear", low_cycles));
+        end
+        progress($sformatf("invalidate: quad_in_ready low %0d clk cycles after the write, for %0d cycles", fall, low_cycles));
+      end
+      begin
+        wait (written);
+        @(negedge clk iff quad_in_ready === 1'b0);
+        expect_status(STATUS_INV_BUSY, 1'b1, "STATUS.INV_BUSY while quad_in_ready is held low");
+      end
+    join
+    for (int index = 0; index < 16; index++) push(line_quad(WORKLOAD_BASE, 13'd4, 1'b1, index % 8, index / 8, index));
+    wait_inv_done();
+    check_counters();
+
     progress("invalidate: command with misses outstanding");
     set_memory(1'b0, 100, 300, 90);
     feed_gap_percent = 20;
@@ -1268,6 +1345,7 @@ module tl1_tb;
     logic [8:0] slot_c;
     logic seen;
     int stale_before;
+    int c_in_a_way;
     line_a = same_set_line(0, 0);
     line_b = same_set_line(8, 8);
     line_c = same_set_line(16, 16);
@@ -1284,6 +1362,36 @@ module tl1_tb;
     wait_request(line_b, 3000, slot_b, seen);
     repeat (20) @(negedge clk);
     hold_line_on = '0;
+    check_counters();
+
+    // A is present and B pending in the other way, so C can only take A's way. A reader of A and then C go in back to
+    // back on the same words. B's fill write takes the pick in the cycle in which A's reader is queued, so the pick
+    // that serves it comes after C's waiting entry is queued on the same slot. Only one release time of B lines the
+    // two up, hence the sweep.
+    c_in_a_way = 0;
+    for (int held = 0; held <= 6; held++) begin
+      progress($sformatf("miss_cases: TL1-MISS-a, pick beside a waiting entry, B released after %0d cycles", held));
+      invalidate_all();
+      push(pixel_at(0, 0));
+      expect_request(line_a, "TL1-MISS-a", slot_a);
+      wait_idle();
+      hold_fills(0, line_b);
+      push(pixel_at(8, 8));
+      expect_request(line_b, "TL1-MISS-a", slot_b);
+      repeat (10) @(negedge clk);
+      push(pixel_at(0, 0));
+      push(pixel_at(16, 16));
+      fork
+        expect_request(line_c, "TL1-MISS-a", slot_c);
+        begin
+          repeat (held) @(negedge clk);
+          hold_line_on[0] = 1'b0;
+        end
+      join
+      if (slot_c == slot_a) c_in_a_way++;
+      wait_idle(4);
+    end
+    if (c_in_a_way == 0) fail("TL1-MISS-a: C never took the way of A");
     check_counters();
 
     for (int half = 1; half >= 0; half--) begin
@@ -1534,6 +1642,10 @@ module tl1_tb;
     presetn_low_cycles = 0;
     presetn_high_cycles = 0;
     apb_checks = 1'b0;
+    apb_end_cycle = 0;
+    endless_stream = 1'b0;
+    stream_index = 0;
+    stream_gaps = 0;
     last_progress = 0;
     memory_hold = 1'b0;
     version = 16'd1;

@@ -32,6 +32,7 @@ package tl1_tb_pkg;
   localparam int READY_AFTER_RESET = 80;
   localparam int TAG_CLEAR_CYCLES = 64;
   localparam int INVALIDATE_LOW_CYCLES = 40;      // shorter than the tag clear, longer than any stall of a hit stream
+  localparam int INVALIDATE_CLK_EDGES = 4;        // after the command leaves the APB domain, one pclk cycle after the write
   localparam int MAX_OUTSTANDING = 16;
   localparam int MAX_OUTSTANDING_PER_BANK = 4;
   localparam int COUNTER_READ_PCLK = 12;
