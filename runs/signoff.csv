@@ -5,36 +5,36 @@ tl1_addr_tag,bench_idle_start_ns,4138
 tl1_addr_tag,bench_load_end_ns,3358
 tl1_addr_tag,bench_load_start_ns,1358
 tl1_addr_tag,bench_quads_per_cycle,1
-tl1_addr_tag,cell_area_um2,4337.4
+tl1_addr_tag,cell_area_um2,4365.28
 tl1_addr_tag,core_area_um2,9445.13
 tl1_addr_tag,die_area_um2,10147.1
 tl1_addr_tag,excepted_endpoints,0
 tl1_addr_tag,exceptions,2
-tl1_addr_tag,hold_slack_ns,0.010225
+tl1_addr_tag,hold_slack_ns,0.00993
 tl1_addr_tag,period_ns,1
-tl1_addr_tag,power_mw,39.8631
-tl1_addr_tag,setup_slack_ns,0.002034
+tl1_addr_tag,power_mw,39.9653
+tl1_addr_tag,setup_slack_ns,0.018087
 tl1_addr_tag,synth_cells,25281
 tl1_addr_tag,timed_endpoints,21448
-tl1_addr_tag,wire_length_um,268564
+tl1_addr_tag,wire_length_um,270935
 tl1_quadrant,bench_cycles,5529
 tl1_quadrant,bench_idle_end_ns,5138
 tl1_quadrant,bench_idle_start_ns,4138
 tl1_quadrant,bench_load_end_ns,3358
 tl1_quadrant,bench_load_start_ns,1358
 tl1_quadrant,bench_quads_per_cycle,1
-tl1_quadrant,cell_area_um2,3187.04
+tl1_quadrant,cell_area_um2,3191.66
 tl1_quadrant,core_area_um2,16422.2
 tl1_quadrant,die_area_um2,17068.5
 tl1_quadrant,excepted_endpoints,0
 tl1_quadrant,exceptions,2
-tl1_quadrant,hold_slack_ns,0.014941
+tl1_quadrant,hold_slack_ns,0.014825
 tl1_quadrant,period_ns,1
-tl1_quadrant,power_mw,50.3449
-tl1_quadrant,setup_slack_ns,0.037411
+tl1_quadrant,power_mw,50.3515
+tl1_quadrant,setup_slack_ns,0.042026
 tl1_quadrant,synth_cells,14345
 tl1_quadrant,timed_endpoints,23156
-tl1_quadrant,wire_length_um,191353
+tl1_quadrant,wire_length_um,190417
 tl1_top,bench_cycles,5529
 tl1_top,bench_idle_end_ns,5138
 tl1_top,bench_idle_start_ns,4138

@@ -6,7 +6,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_DIR = ROOT / "flow"
-RAILS = {"POWER": "VDD", "GROUND": "VSS"}
 
 
 def make_value(path, name):
@@ -18,37 +17,6 @@ def make_value(path, name):
     if value is None:
         sys.exit(f"{path}: {name} is not set")
     return [float(word) for word in value.split()]
-
-
-def stripe_options(path, layer):
-    for line in path.read_text().splitlines():
-        words = shlex.split(line, comments=True)
-        if words[:1] != ["add_pdn_stripe"]:
-            continue
-        options = dict(zip(words[1::2], words[2::2]))
-        if options.get("-grid") == "core" and options.get("-layer") == layer:
-            return options
-    sys.exit(f"{path}: the core grid has no straps on {layer}")
-
-
-# STRAPS
-# pdngen puts the centre of the first strap at the core's edge plus the offset, the strap of
-# the other rail after it, and repeats the pair at the pitch while it fits in the core.
-def straps(options, low, high):
-    for key in ("-width", "-spacing", "-pitch", "-offset", "-starts_with"):
-        if key not in options:
-            sys.exit(f"the straps of the top's feed layer need {key}")
-    width, spacing, pitch, offset = (float(options[key]) for key in ("-width", "-spacing", "-pitch", "-offset"))
-    first = RAILS[options["-starts_with"]]
-    second = next(rail for rail in RAILS.values() if rail != first)
-    found = []
-    centre = low + offset
-    while centre + width / 2 <= high:
-        found.append((first, centre))
-        if centre + width + spacing + width / 2 <= high:
-            found.append((second, centre + width + spacing))
-        centre += pitch
-    return width, found
 
 
 # BUMP MAP
@@ -69,24 +37,34 @@ def bumps(vdd, pitch, pad, die):
     return found
 
 
-def points(bump_list, strap_list, width, pad, step, core):
+# FEED POINTS
+# A bump feeds each strap of its own net that runs wholly under its pad, at points a step apart
+# along the strap. The straps are read from the layout, since the grid script draws them from a
+# table of slots.
+def points(bump_list, wires, layer_vertical, pad, step):
     feed = {"VDD": [], "VSS": []}
     bare = []
-    along = int((pad - width) // step) + 1
     for rail, x, y in bump_list:
-        under = [centre for own, centre in strap_list
-                 if own == rail and x - pad / 2 <= centre - width / 2 and centre + width / 2 <= x + pad / 2]
-        if not under or y - pad / 2 < core[1] or y + pad / 2 > core[3]:
+        low_x, high_x, low_y, high_y = x - pad / 2, x + pad / 2, y - pad / 2, y + pad / 2
+        under = set()
+        for box in wires.get(rail, []):
+            if layer_vertical and low_x <= box[0] and box[2] <= high_x and box[1] <= low_y and high_y <= box[3]:
+                under.add(round((box[0] + box[2]) / 2, 3))
+            if not layer_vertical and low_y <= box[1] and box[3] <= high_y and box[0] <= low_x and high_x <= box[2]:
+                under.add(round((box[1] + box[3]) / 2, 3))
+        if not under:
             bare.append((rail, x, y))
             continue
-        for centre in under:
+        along = int(pad // step)
+        first = (y if layer_vertical else x) - (along - 1) * step / 2
+        for centre in sorted(under):
             for index in range(along):
-                feed[rail].append((round(centre, 3), round(y - (along - 1) * step / 2 + index * step, 3)))
+                spot = round(first + index * step, 3)
+                feed[rail].append((centre, spot) if layer_vertical else (spot, centre))
     return feed, bare
 
 
-# LAYOUT CHECK
-# Each feed point must lie on a strap of its own net in the given DEF, as sign-off requires.
+# LAYOUT
 def def_wires(path, layer):
     text = path.read_text()
     section = re.search(r"^SPECIALNETS\b.*?^END SPECIALNETS", text, re.M | re.S)
@@ -118,35 +96,25 @@ def main():
     parser.add_argument("--pad", type=float, required=True, help="side of a bump's square pad, um")
     parser.add_argument("--step", type=float, required=True, help="distance between feed points along a strap, um")
     parser.add_argument("--layer", default="M9")
-    parser.add_argument("--grid", type=Path, default=FLOW_DIR / "tl1_top" / "pdn.tcl", help="the top's grid script")
-    parser.add_argument("--def", dest="layout", type=Path, help="also check the points against this layout")
+    parser.add_argument("--vertical", action="store_true", help="the layer's straps run north to south")
+    parser.add_argument("--def", dest="layout", type=Path, required=True, help="the top's layout with its grid")
     parser.add_argument("-o", "--output", type=Path, required=True)
     args = parser.parse_args()
 
     die = make_value(FLOW_DIR / "geometry.mk", "TOP_WIDTH") + make_value(FLOW_DIR / "geometry.mk", "TOP_HEIGHT")
-    core = make_value(FLOW_DIR / "tl1_top" / "config.mk", "CORE_AREA")
-    options = stripe_options(args.grid, args.layer)
-    width, strap_list = straps(options, core[0], core[2])
+    wires = def_wires(args.layout, args.layer)
+    if not wires:
+        sys.exit(f"{args.layout}: no supply wires on {args.layer}")
     bump_list = bumps(args.vdd, args.pitch, args.pad, die)
-    feed, bare = points(bump_list, strap_list, width, args.pad, args.step, core)
+    feed, bare = points(bump_list, wires, args.vertical, args.pad, args.step)
 
     for rail, x, y in bare:
         print(f"error: the {rail} bump at ({x:g}, {y:g}) has no {rail} strap on {args.layer} under its pad", file=sys.stderr)
     if bare:
-        sys.exit(f"{len(bare)} of {len(bump_list)} bumps feed nothing; set the {args.layer} pitch and offset from the bump map")
-
-    if args.layout:
-        wires = def_wires(args.layout, args.layer)
-        off = [(rail, x, y) for rail, spots in feed.items() for x, y in spots
-               if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in wires.get(rail, []))]
-        for rail, x, y in off[:20]:
-            print(f"error: the {rail} point ({x:g}, {y:g}) lies on no {rail} wire on {args.layer} in {args.layout}",
-                  file=sys.stderr)
-        if off:
-            sys.exit(f"{len(off)} feed points lie off the layout's straps")
+        sys.exit(f"{len(bare)} of {len(bump_list)} bumps feed nothing; draw the {args.layer} straps from the bump map")
 
     command = " ".join(["python3", "scripts/bump_sources.py"] + [shlex.quote(word) for word in sys.argv[1:]])
-    lines = [f"# Generated by {command}, from the bump map and the top's grid. Do not edit.", "[power]"]
+    lines = [f"# Generated by {command}, from the bump map and the straps of the top's layout. Do not edit.", "[power]"]
     for rail, spots in feed.items():
         count = sum(1 for bump in bump_list if bump[0] == rail)
         lines.append(f"# {count} {rail} bumps, {len(spots)} points")
