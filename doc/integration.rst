@@ -201,16 +201,17 @@ Supplies and power
 ------------------
 
 The macro has one supply, ``VDD``, and one ground, ``VSS``. Its grid ends in an M8 and M9 mesh
-of 1.6 um straps, and it is fed from the chip's power bumps straight above it. Each rail's bumps
+of 1.96 um straps, and it is fed from the chip's power bumps straight above it. Each rail's bumps
 are on a 50 um pitch with 16 um pads, and the IR-drop analysis feeds the mesh at the points of
 the M9 straps under each pad, as a bump does. The chip must not route signals on M8 or M9 over
 the macro.
 
-The M9 straps alternate VDD and VSS every 6.25 um, so a rail's straps are 12.5 um apart. The
-bump map of the specification (VDD bumps at (10 + 50i, 10 + 50j) um and VSS bumps at
-(35 + 50i, 35 + 50j) um in the macro's frame) puts a strap of its own rail under every pad. A
-chip whose bump map differs must move the M8 and M9 straps and generate the feed points again
-with ``scripts/bump_sources.py`` before the top's IR drop is signed off.
+The M9 straps follow the bump map of the specification: VDD bumps at (18.75 + 50i, 10 + 50j) um
+and VSS bumps at (43.75 + 50i, 35 + 50j) um in the macro's frame, with three straps of the pad's
+rail under every pad. The offset along x puts the quadrants' middles between a VDD and a VSS
+column, which the top's drop depends on. A chip whose bump map differs must move the M9 straps
+(``flow/tl1_top/pdn.tcl``), build the top again and generate the feed points again with
+``scripts/bump_sources.py`` before the top's IR drop is signed off.
 
 .. list-table::
    :header-rows: 1

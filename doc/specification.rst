@@ -685,23 +685,30 @@ mesh.
    * - M7
      - vertical
      - 0.416
-     - a VSS and a VDD strap 0.512 um apart, the pair repeated every 10.752 um
+     - a VSS and a VDD strap 0.512 um apart, the pair repeated every 2.688 um, and over the
+       partitions a second pair halfway between, so a pair every 1.344 um there
    * - M8
      - horizontal
-     - 1.6
-     - VDD and VSS in turn every 6.25 um, 12.5 um between straps of a rail
+     - 1.96
+     - VDD and VSS in turn every 4.2 um, 8.4 um between straps of a rail
    * - M9
      - vertical
-     - 1.6
-     - VDD and VSS in turn every 6.25 um, 12.5 um between straps of a rail
+     - 1.96
+     - twelve straps every 4.167 um in each 50 um period of the bump map, the three under each
+       pad of the pad's rail (see below), six of each rail in all
 
 The M7 straps are centred on routing tracks, and the two straps of a pair leave the least space
-that the rules allow. They block about 10% of the top's M7 tracks. The M9 straps are the
-macro's supply pins.
+that the rules allow. They block 38% of the top's M7 tracks outside the partitions and 69% over
+them, where the top routes little on M7. M8 and M9 straps stand just under the deck's widest
+(2 um), at the closest pitch that the grid generator accepts. The M9 straps are the macro's supply
+pins.
 
 The SRAMs' powers are taken as 2.5 mW for each ``fakeram_256x64`` and 0.8 mW for each
 ``fakeram7_64x28``, 86 mW in all. At about 1.6 W/mm2 the die draws about 170 mW (estimate), so
-standard cells take about 85 mW.
+standard cells take about 85 mW. The sign-off limits name these powers as ``macro_mw``, which
+the sign-off command adds to each SRAM's Liberty power. A quadrant's eight SRAMs then draw
+42.6 mW where this section gives 20 mW, and the top draws about 256 mW at sign-off, so its
+IR-drop figures are taken at about 1.5 times the power above.
 
 .. list-table::
    :header-rows: 1
@@ -736,31 +743,35 @@ copies see this map.
    * - pad
      - 16 x 16 um
    * - VDD bump centres
-     - (10 + 50i, 10 + 50j) um
+     - (18.75 + 50i, 10 + 50j) um
    * - VSS bump centres
-     - (35 + 50i, 35 + 50j) um
-   * - bumps whose pad lies wholly on the core
-     - 49 VDD (7 columns of 7), 42 VSS (6 columns of 7)
+     - (43.75 + 50i, 35 + 50j) um
+   * - bumps whose pad lies wholly on the die
+     - 42 VDD (6 columns of 7), 42 VSS (6 columns of 7)
 
-A bump serves 2,500 um2 of its rail, about 4.0 mW or 5.7 mA at the typical supply of 0.7 V.
-M9 has 0.4 ohm a square, so a 1.6 um strap has 0.25 ohm per um. If that current entered one
-strap at a single point, the 8 um from the pad's centre to its edge would alone drop
-2.85 mA x 0.25 ohm/um x 8 um = 5.7 mV, 0.8% of the supply. A real pad touches every strap of
-its rail under its square, so the IR-drop analysis feeds the top at points 2 um apart along each
-M9 strap of the pad's rail under each pad.
+A bump serves 2,500 um2 of its rail, about 6 mW or 9 mA at the typical supply of 0.7 V and the
+top's sign-off power. M9 has 0.4 ohm a square. If that current entered one strap at a single
+point, the 8 um from the pad's centre to its edge would alone drop several millivolts. A real
+pad touches every strap of its rail under its square, so the IR-drop analysis feeds the top at
+points 2 um apart along each M9 strap of the pad's rail under each pad, 24 points a pad.
 
-The M8 and M9 straps are placed from the map. Each VSS bump has a VSS strap through its centre,
-and each VDD bump has a VDD strap 6.25 um to either side, on both layers. Every VSS pad thus
-covers one VSS strap on M9 and every VDD pad two VDD straps, with 0.95 um to spare at the outer
-edges. VDD takes the two straps because that lowers the larger of the two drops. The feed points
-are generated from the map and the grid, and their generator fails if a pad covers no strap of
-its rail.
+The M9 straps are placed from the map. Each 50 um period holds twelve slots 4.167 um apart,
+with a bump centre on the third slot (VDD) and the ninth (VSS). The three slots around each
+bump centre carry its rail, so every pad covers three straps of its own rail, with 2.85 um to
+spare at its outer edges. Of the other six slots, three carry each rail. The feed points are
+generated from the map and the layout's straps, and their generator fails if a pad covers no
+strap of its rail.
 
-Fed at the points under each pad, the placed top reads 0.62% on VDD and 1.00% on VSS at 170 mW,
-and 0.80% and 1.05% with the quadrants at the 50.4 mW of their own sign-off. Fed at one point a
-bump, it reads 1.30% and 1.21% at 170 mW (run record Top power grid, all estimates). The worst
-VSS drop is at the address/tag partition, which has a single column of VSS bumps (x = 35 um)
-over its east edge.
+The offset of the map along x is chosen with the partitions' middles in view. The sign-off
+analysis takes each partition's current in near its middle, and the quadrants' middles stand
+at x = 157.8 um, where the drop is worst. With the VDD columns at x = 168.75 um and the VSS
+columns at 143.75 um, both rails reach a quadrant's middle from about 11 to 14 um away. With
+the columns 10 um further west, the VSS column was 22.8 um away and VSS read 2.85% where VDD read
+1.55% (run record *SRAM clocks, the top's power grid and third sign-off*). Every copy of the
+macro must stand at this offset to the chip's bump grid.
+
+With this map and grid the top's sign-off reads 2.10% on VDD and 2.06% on VSS at 256 mW, both
+at the middles of the quadrants, against the top's share of 2.2%.
 
 Targets
 -------

@@ -458,3 +458,67 @@ Pictures: ``tl1_quadrant_place.png``, ``tl1_addr_tag_place.png`` and ``tl1_top_p
 (the placed levels of commit 593f8e3), with the placer's estimate of routing demand at the top
 in ``top_timing_congestion.png`` (802c090), and the global router's demand in the quadrant in
 ``quadrant_cts_congestion.png`` (an uncommitted trial of the clock tree record).
+   * - :doc:`third_signoff`
+     - 0c8ea5d
+     - ``tl1_quadrant``, SRAM clock buffers on the net nearest the flops' mean
+     - +38.2 / +15.3, sign-off +42.0 / +14.8, SIGNOFF PASS
+     - 0
+     - 6
+     - 0
+     - 17,069
+   * - :doc:`third_signoff`
+     - 0c8ea5d
+     - ``tl1_addr_tag``, the same
+     - +23.6 / +10.1, sign-off +18.1 / +9.9, SIGNOFF PASS
+     - 0
+     - 4,767
+     - 0
+     - 10,147
+   * - :doc:`third_signoff`
+     - uncommitted
+     - ``tl1_top``, grid A: three straps a pad on M8 and M9, M7 every 10.752 um
+     - +8.2 / +6.1, IR drop 3.83% / 4.83% (quadrants only)
+     - 0
+     - 57
+     - not kept
+     - 108,278
+   * - :doc:`third_signoff`
+     - uncommitted
+     - ``tl1_top``, grid C: M8 alternating, M7 every 2.688 um
+     - +32.2 / +12.3, IR drop 1.55% / 2.85%
+     - 0
+     - 70
+     - 10
+     - 108,278
+   * - :doc:`third_signoff`
+     - uncommitted
+     - ``tl1_top``, grid D: M8 two VSS straps to one VDD
+     - +6.6 / +10.1, IR drop 1.94% / 2.41%
+     - 0
+     - 49
+     - 5
+     - 108,278
+   * - :doc:`third_signoff`
+     - uncommitted
+     - ``tl1_top``, grid F: C with the bump map 10 um east
+     - +24.7 / +12.3, IR drop 2.34% / 2.41%
+     - 0
+     - 70
+     - 0
+     - 108,278
+   * - :doc:`third_signoff`
+     - uncommitted
+     - ``tl1_top``, grid E: F with a second M7 pair over the partitions
+     - +6.7 / +12.8, IR drop 2.23% / 1.97%
+     - 0
+     - 6
+     - 0
+     - 108,278
+   * - :doc:`third_signoff`
+     - 473a2d1
+     - ``tl1_top``, E with the bump map 1.25 um west
+     - +6.8 / +12.8, sign-off IR drop 2.10% / 2.06%
+     - 0
+     - 6
+     - 0
+     - 108,278

@@ -230,38 +230,41 @@ be read.
    * - flat timing
      - ``make check-flat-timing``
      - no negative slack
-     - not run, no routed top
-     - quadrant alone within 0.5 ps of sign-off
+     - pass
+     - setup +8.8 ps (func SS), hold +9.9 ps (func FF), TNS 0 in all four views
    * - skew across the hierarchy
      - ``make check-hierarchy-skew``
      - 100 ps
-     - not run, no routed top
-     - quadrant alone 58.5 ps at SS
+     - pass
+     - 67.4 ps at SS, 59.0 ps at FF
    * - plain channels
      - ``make check-channels``
      - 12 um
-     - pass, placed top
-     - 8.640 um
+     - pass
+     - 8.316 um (column to quadrant 0)
    * - utilization
      - ``make check-utilization``
      - target ±3 points
-     - fail
-     - ``tl1_quadrant`` 52.6%, ``tl1_addr_tag`` 55.4%
+     - pass
+     - ``tl1_quadrant`` 54.0%, ``tl1_addr_tag`` 54.4% as routed
    * - idle power
      - ``make check-idle-power``
      - 15%
-     - not run, no routed top
-     - 4.9% on stand-ins (estimate)
+     - pass
+     - 3.0% (1.647 mW idle against 54.403 mW)
    * - scan shift, address/tag partition
      - ``make check-scan-addr-tag``
      - every chain shifts
-     - pass, routed netlist
+     - pass
      - chains of 2,355 and 2,355 flops
    * - scan shift, whole hierarchy
      - ``make check-scan-hierarchy``
      - every chain shifts, in the planned order
-     - pass, routed netlists
+     - pass
      - 14 chains, 29,558 flops
+
+The results are those of the sign-off outputs of the partitions at commit 0c8ea5d and of the
+top at commit 473a2d1 (run record *SRAM clocks, the top's power grid and third sign-off*).
 
 The flat timing, the skew and the idle power read the final netlist and parasitics of every
 level from its sign-off output, ``build/signoff/LEVEL/layout/final.v`` and
@@ -274,7 +277,7 @@ two scan checks read the final netlists alone. A missing file stops the check wi
    $ make check-flat-timing
    FAULT build/signoff/tl1_top/layout/final.v is missing: sign off its level, or name another output folder
 
-Only the quadrant has been signed off, so these three were developed on stand-ins in
+Before the other levels were signed off, these three were developed on stand-ins in
 ``build/own_checks/dev``. The top's stand-in is its placed database (``3_place``), which has
 no clock tree, and the address/tag partition's is the global-route step of its clock tree
 trial. The quadrant's is its own sign-off output. The layout tool wrote each netlist and a SPEF estimated from placement, the

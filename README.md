@@ -9,61 +9,61 @@ one `tl1_addr_tag` and four `tl1_quadrant` from one abstract, with 40 SRAMs in a
 
 ![Placed top level with the address/tag column and the four quadrants](runs/tl1_top_place.png)
 
-The picture is the top level placed on the views of the routed partitions (commit 593f8e3).
+The picture is the top level placed on the views of the routed partitions (commit 473a2d1).
 
 ## Status
 
-Not signed off. The RTL is frozen (commit ca70e2c), and the outline of every level was derived
-at freeze from its placed area (specification, section Outlines at RTL freeze). Every level is
-routed to GDS from `make`. At commit 593f8e3 the whole `signoff run` of `tl1_quadrant` and of
-`tl1_addr_tag` ends in SIGNOFF PASS, and that of `tl1_top` ends in SIGNOFF FAIL on the IR drop alone, 28 checks passed (run record
-RTL freeze, outlines and second sign-off). The project's own layout checks are in the table
-below, with those that have not run marked so.
+Both partitions are signed off. The top's whole sign-off run (commit 473a2d1) had passed every check that had finished, the static IR drop among them, when this was written; its DRC and mutant checks were still running, so the top is not yet signed off. The RTL is frozen (commit ca70e2c), and the outline of every level was
+derived at freeze from its placed area (specification, section Outlines at RTL freeze). Every
+level is routed to GDS from `make`. The partitions were signed off on the files of commit
+0c8ea5d, and the top's run reads those of commit 473a2d1, each a whole `signoff run` (run record
+*SRAM clocks, the top's power grid and third sign-off*). The project's own layout checks ran
+on the outputs of those three runs.
 
 | level | die (um) | setup / hold (sign-off) | whole sign-off | state |
 |---|---|---|---|---|
-| `tl1_quadrant` | 225.774 x 75.6 | +37.4 / +14.9 ps | SIGNOFF PASS, 27 checks | closed |
-| `tl1_addr_tag` | 34.884 x 290.88 | +2.0 / +10.2 ps | SIGNOFF PASS, 27 checks | closed |
-| `tl1_top` | 313.83 x 345.024 | +27.4 / +11.9 ps | SIGNOFF FAIL on the IR drop alone, 28 checks passed | open (IR drop) |
+| `tl1_quadrant` | 225.774 x 75.6 | +42.0 / +14.8 ps | SIGNOFF PASS, 27 checks | closed |
+| `tl1_addr_tag` | 34.884 x 290.88 | +18.1 / +9.9 ps | SIGNOFF PASS, 27 checks | closed |
+| `tl1_top` | 313.83 x 345.024 | +5.7 / +12.7 ps | running: 30 checks passed, DRC and mutants not finished | open until the run ends |
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock after routing, every level | setup and hold slack not negative at SS and FF, both modes | quadrant +37.4 / +14.9 ps, address/tag +2.0 / +10.2 ps, top +27.4 / +11.9 ps | sign-off slack check, commit 593f8e3 | met |
-| skew at the port registers | within 50 ps of the mean | quadrant 18.2 ps, address/tag 18.2 ps, top 26.7 ps | sign-off clocks check | met |
-| skew across the hierarchy | at most 100 ps | 108.1 ps at SS, 74.2 ps at FF (flat timing of the three sign-off outputs) | `make check-hierarchy-skew` | open, in `signoff/pending` |
-| static IR drop | 0.8% in each partition, 2.2% at the top | quadrant 0.36%, address/tag 0.65%, top 4.10% on VDD and 6.72% on VSS | sign-off ir check | partitions met, top open |
-| DRC and LVS | no marker, no open or short | quadrant and address/tag clean, top clean | sign-off drc and lvs checks | met |
+| core clock after routing, every level | setup and hold slack not negative at SS and FF, both modes | quadrant +42.0 / +14.8 ps, address/tag +18.1 / +9.9 ps, top +5.7 / +12.7 ps | sign-off slack check | met |
+| skew at the port registers | within 50 ps of the mean | quadrant 19.7 ps, address/tag 19.8 ps, top within the window (clocks check passed) | sign-off clocks check | met |
+| skew across the hierarchy | at most 100 ps | 67.4 ps at SS, 59.0 ps at FF (flat timing of the three sign-off outputs) | `make check-hierarchy-skew` | met |
+| static IR drop | 0.8% in each partition, 2.2% at the top | quadrant 0.33%, address/tag 0.65%, top 2.10% on VDD and 2.06% on VSS | sign-off ir check | met, at the larger SRAM power below |
+| DRC and LVS | no marker, no open or short | partitions clean; top LVS clean, top DRC still running | sign-off drc and lvs checks | partitions met, top open |
 | throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, every sign-off run | met |
 | hit latency | at most 12 cycles | 10 (asserted by the bench) | bench run `test=workload` | met |
 | data-bank conflict cost | as the interface specification states | every case of `test=layout` exact | run record Conflict throughput | met |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage check | met |
-| mutants | 26 of 30, 14 of 20 in control | quadrant 27 and 18, address/tag 27 and 18, top 29 and 18 | sign-off mutants check | met |
+| mutants | 26 of 30, 14 of 20 in control | quadrant 27 and 18, address/tag 27 and 18, top still running | sign-off mutants check | met |
 | request queue depth | 4 to 12, one quad per cycle | 8 | run record Queue depth | chosen |
-| cells as placed | about 111,000 | 120,979 placed (4 x 16,154 + 27,712 + 28,651), 144,450 routed (4 x 18,500 + 29,236 + 41,214) | `checks/slvt_share.py` on the placed and routed DEFs, commit 593f8e3 | 9% over at placement, 1,249 of the top's cells are port buffers |
-| SLVT share | at most 32% of cells | 4.7% of all cells as routed (address/tag 23.0%, other levels 0%) | `make check-slvt` and `checks/slvt_share.py` on the final DEFs | met |
-| utilization | quadrant 53%, address/tag 52% | placed 52.9% and 52.1%, routed 54.0% and 54.2% | `make check-utilization` and `checks/utilization.py` on the placed DEFs | met |
+| cells as placed | about 111,000 | 120,917 placed (4 x 16,154 + 27,712 + 28,589), 145,168 routed (4 x 18,533 + 29,641 + 41,395) | `checks/slvt_share.py` on the placed DEFs | 9% over at placement, about 1,250 of the top's cells are port buffers |
+| SLVT share | at most 32% of cells | 4.9% of all cells as routed (address/tag 24.2%, other levels 0%) | `checks/slvt_share.py` on the final DEFs | met |
+| utilization | quadrant 53%, address/tag 52% | routed 54.0% and 54.4% | `make check-utilization` on the final DEFs | met |
 | plain top channels | at most 12 um | 8.316 um (column to quadrant 0) | `make check-channels` | met |
-| idle standard-cell power | at most 15% of full load | 3.1% (1.662 mW idle against 54.232 mW) | `make check-idle-power` | met |
-| flat timing of the hierarchy | setup and hold at SS and FF, both modes | setup +38.9 ps (func SS), hold +10.2 ps (func FF), TNS 0 in all four views | `make check-flat-timing` | met |
+| idle standard-cell power | at most 15% of full load | 3.0% (1.647 mW idle against 54.403 mW) | `make check-idle-power` | met |
+| flat timing of the hierarchy | setup and hold at SS and FF, both modes | setup +8.8 ps (func SS), hold +9.9 ps (func FF), TNS 0 in all four views | `make check-flat-timing` | met |
+| scan shift through every chain | every chain shifts | all 14 chains of the hierarchy, 29,558 flops, on the sign-off netlists; quadrant and address/tag chains alone too | `make check-scan`, `check-scan-addr-tag`, `check-scan-hierarchy` | met |
 | miss handling model check | both models pass | pass, 2.6 million states | `make model` | met |
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | met |
 | ECO revision (quad in to the north edge) | signs off with the frozen clock tree | not started | | open |
 
 ## What is open
 
-- Static IR drop at the top: 4.10% on VDD and 6.72% on VSS against 2.2%. The M8 and M9
-  mesh feeds VSS at half as many points as VDD, and the sign-off command adds each SRAM's
-  2.5 mW to its Liberty power (42.6 mW of a quadrant's 50.3 mW, where the specification gives
-  20 mW). It stands in `signoff/pending`.
-- Skew across the hierarchy: 108.1 ps at SS against 100 ps, set by one tag SRAM clocked early
-  and the quadrant SRAMs one buffer after their leaves (99.8 ps without that SRAM). It stands
-  in `signoff/pending`.
-- The address/tag partition's global routing ends with 5,013 tracks of overflow on M3 and M5,
-  which detailed routing clears. Its setup slack at sign-off is +2.0 ps.
-- The scan shift simulation of the address/tag partition and of all 14 chains of the whole
-  hierarchy (`make check-scan-addr-tag`, `make check-scan-hierarchy`) has passed on netlists
-  written from the routed databases, not yet on the sign-off outputs of all three levels.
-- The CI test takes about 18 minutes, most of it in the top's mutants.
+- The locked limits give each SRAM's power as `macro_mw`, which the sign-off command adds to the
+  SRAM's Liberty power, where the specification takes 2.5 mW and 0.8 mW as each SRAM's whole
+  power. A quadrant's SRAMs are taken at 42.6 mW where the specification gives 20 mW, and every
+  power and IR-drop figure above rests on that larger power. Every level meets its IR-drop limit
+  even so. It stands in `signoff/pending` under an own key.
+- The top's IR drop meets its 2.2% share by 0.10% of the supply (0.7 mV). It depends on the
+  offset between the macro and the chip's bump map, which the specification fixes.
+- No bench run makes a data bank hold a fill word, so the victim bar and the fill buffer rules
+  (review findings S2 and S3) pass the bench with or without them, and only the model runs show
+  them to be needed (design review, second reading).
+- The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5,
+  which detailed routing clears.
 - The ECO revision has not been started.
 
 ## Building and testing
@@ -71,8 +71,9 @@ below, with those that have not run marked so.
 The CI test command is `make test`. It runs, for every level, `signoff run --only
 lock,design,bench,coverage,mutants` (the testbench on RTL, coverage and the drawn mutants),
 synthesis of every level, the quadrant through placement with its placed netlist proved equal
-to the RTL, the project's own checks, and `signoff run --early` at every level. It takes about
-18 minutes on 15 cores.
+to the RTL, the project's own checks, and `signoff run --early` at every level. On a clean clone
+of commit 473a2d1 it took 26 minutes on 15 cores shared with a sign-off run (18 minutes alone at
+commit 593f8e3).
 
 Other targets:
 
