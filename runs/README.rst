@@ -517,7 +517,7 @@ in ``top_timing_congestion.png`` (802c090), and the global router's demand in th
    * - :doc:`third_signoff`
      - 473a2d1
      - ``tl1_top``, E with the bump map 1.25 um west
-     - +6.8 / +12.8, sign-off IR drop 2.10% / 2.06%
+     - +6.8 / +12.8, sign-off +5.7 / +12.7, IR drop 2.10% / 2.06%, SIGNOFF PASS
      - 0
      - 6
      - 0

@@ -41,17 +41,17 @@ tl1_top,bench_idle_start_ns,4138
 tl1_top,bench_load_end_ns,3358
 tl1_top,bench_load_start_ns,1358
 tl1_top,bench_quads_per_cycle,1
-tl1_top,cell_area_um2,5224.09
+tl1_top,cell_area_um2,5221.64
 tl1_top,core_area_um2,106775
 tl1_top,die_area_um2,108279
 tl1_top,excepted_endpoints,4524
 tl1_top,exceptions,10
-tl1_top,hold_slack_ns,0.011882
+tl1_top,hold_slack_ns,0.012688
 tl1_top,max_delays_ns,1
 tl1_top,multicycles,3
 tl1_top,period_ns,1
-tl1_top,power_mw,255.827
-tl1_top,setup_slack_ns,0.027352
+tl1_top,power_mw,256.011
+tl1_top,setup_slack_ns,0.00574
 tl1_top,synth_cells,17361
 tl1_top,timed_endpoints,30362
-tl1_top,wire_length_um,807498
+tl1_top,wire_length_um,825932

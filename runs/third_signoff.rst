@@ -200,14 +200,15 @@ Top sign-off
 ------------
 
 The whole run of the top (commit 473a2d1, with ``--record``) started after both partitions'
-runs had finished. When this record was written it had passed 30 checks and was still running
-its DRC and mutant checks, with 79 of 224 DRC windows read after 90 minutes::
+runs had finished and took 2 h 26 min, most of it in DRC (224 windows) and the mutants. It ends
+in SIGNOFF PASS::
 
    PASS  slack        36 of 36 items passed, 1660 s
-   PASS  lvs          7 of 7 items passed, 1797 s
-   PASS  power        4 of 4 items passed, 2855 s
    PASS  ir           2 of 2 items passed, 3197 s
-   PASS  gatesim      24 of 24 items passed, 3604 s
+   PASS  mutants      2 of 2 items passed, 6657 s
+   PASS  drc          3 of 3 items passed, 8817 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS tl1_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -224,9 +225,19 @@ its DRC and mutant checks, with 79 of 224 DRC windows read after 90 minutes::
    * - global route overflow
      - 47 tracks
      - 6 tracks
+   * - port registers from the mean, clock skew
+     - 26.7 ps, 49.8 ps
+     - 23.5 ps, 39.1 ps
+   * - power
+     - 255.8 mW
+     - 256.0 mW
+   * - mutants
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
 
 Setup is lower than at the second sign-off. The worst path runs from ``texel_out_ready``
 through the skid buffer's select into the clock gates of the output slots (+5.7 ps).
 
-The DRC windows go at about 1.8 a minute, slower than at the second sign-off. The new mesh has
-many more vias between M6 and M9, which is the likely cause; it was not measured.
+DRC took 8,817 s against 7,847 s at the second sign-off. The new mesh has many more vias
+between M6 and M9, which is the likely cause; it was not measured. The three surviving mutants
+of the top (28, 93 and 109) are those listed in the run record *Mutants*.
