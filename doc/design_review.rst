@@ -11,11 +11,10 @@ now part of *Trnava-TL1 specification*, the interface specification (*Trnava-TL1
 The model runs are those of *Trnava-TL1 miss handling: protocol and model check*. Both models
 pass as documented, and every run with a rule removed (``mut_*``, ``messages_r5``) finds its
 counterexample. The bench runs and the cases TL1-MISS-a to TL1-MISS-stale are those of
-*Trnava-TL1 verification plan*. In the sign-off command's bench check on the RTL, eleven of the
-twelve runs pass. The ``layout`` run checks every texel correctly but fails its data-bank
-conflict throughput figures, a miss listed in the sign-off pending list. Layout figures come
-from the run records named in the table. Checks marked as not yet run have not reached their
-stage of the flow.
+*Trnava-TL1 verification plan*. All twelve bench runs pass in the sign-off command's bench check
+on the RTL and on the final netlists, in the whole sign-off runs of run record *SRAM clocks, the
+top's power grid and third sign-off* (partitions at commit 0c8ea5d, top at commit 473a2d1).
+Layout figures come from the run records named in the table.
 
 A later change to the architecture is reviewed in the same way and added here.
 
@@ -39,8 +38,7 @@ A later change to the architecture is reviewed in the same way and added here.
        from the miss table as the request leaves, and the wake-up follows the miss-table clear
        by at least that latency.
      - Model run ``mut_d`` deadlocks without the rule, and ``pipeline_nq2`` and ``pipeline_nq3``
-       pass with it. Bench runs ``misses`` (magnified stream) and ``miss_cases`` (TL1-MISS-d), not
-       yet passed.
+       pass with it. Bench runs ``misses`` (magnified stream) and ``miss_cases`` (TL1-MISS-d) pass.
    * - R2
      - 64-bit texels with pixels at u = 1 and u = 5 put two words into banks 1 and 2. Line A's
        request reaches bank 1 a cycle before line B's. A is served, the status shows nothing
@@ -52,7 +50,8 @@ A later change to the architecture is reviewed in the same way and added here.
        unserved entry of the quad, and then collects it lane by lane.
      - Model runs ``mut_e1`` and ``mut_e2`` fail without the rule. Bench run ``miss_cases``
        (TL1-MISS-e) passes. Bench run ``layout`` (two and four words in one data bank) returns
-       every texel correctly and fails only its throughput figures.
+       every texel correctly at the conflict cost that the interface specification states (run
+       record Conflict throughput).
    * - R3
      - A 64-bit texture of pitch 64 with pixels at (0, 0), (8, 8), (16, 16) and (24, 24) puts
        four lines into one set. The first two lines take both ways, busy-stamped with the
@@ -73,8 +72,8 @@ A later change to the architecture is reviewed in the same way and added here.
      - The root gates are held open through every stage of a core reset, the tag
        initialization and an invalidate. The counters and the core side of the APB handshake
        are on the ungated branch.
-     - Bench run ``gating`` (counter read, invalidate and core reset with the clocks gated), not
-       yet passed.
+     - Bench run ``gating`` (counter read, invalidate and core reset with the clocks gated)
+       passes.
    * - R5
      - A miss for line A takes slot 0x002, then ``rst_n`` pulses. After the tag clear, line B's
        miss takes slot 0x002 again. A's old fill arrives, finds the slot pending and is
@@ -118,8 +117,7 @@ A later change to the architecture is reviewed in the same way and added here.
      - The word is ``{x[2], y[1:0], x[1]}`` and the half is ``x[0]``. Line columns use
        ``x >> 3`` for 32-bit texels.
      - The reference model's unit tests pass, including texel (4, 0) of a 32-bit texture in word 8.
-       Bench run ``layout`` returns every texel of the model's vectors correctly and fails only
-       its conflict throughput figures.
+       Bench run ``layout`` returns every texel of the model's vectors correctly.
    * - R9
      - The ``fakeram7_64x28`` has one port, and every lookup reads both ways every cycle. An
        allocation, a pending clear or the initialization has no port cycle, and a deferred
@@ -148,7 +146,9 @@ A later change to the architecture is reviewed in the same way and added here.
      - The placed quadrant's worst paths start at the request inputs, not at ``advance`` (run
        record Quadrant, first placements). After the clock tree the quadrant meets setup by
        33.5 ps at global route, with ``clear_now`` and ``clear_next`` the worst endpoints (run
-       record Quadrant, clock tree and global route). Extracted and flat timing, not yet run.
+       record Quadrant, clock tree and global route). Signed off with extracted parasitics at
+       +42.0 ps of setup slack, and the flat timing of the hierarchy meets setup by 8.8 ps at SS
+       (run record *SRAM clocks, the top's power grid and third sign-off*).
    * - R12
      - At about 1.6 W/mm2, with each rail's bumps 50 um apart and fed at single points, the top
        reads about 2.7% of drop, above its share of 2.0%, while a partition's own drop is about
@@ -156,8 +156,10 @@ A later change to the architecture is reviewed in the same way and added here.
      - medium
      - The limit is shared as 2.2% at the top and 0.8% in each partition, 3% in all. The top is
        fed at points on the M9 straps under each 16 um pad.
-     - ``signoff`` ir check at each level, not yet run. The feed needs the M9 straps aligned with
-       the bump map (specification, Power grid and IR drop).
+     - ``signoff`` ir check at each level: quadrant 0.33%, address/tag 0.65%, top 2.10% on VDD
+       and 2.06% on VSS, fed at points on the M9 straps under each pad (run record *SRAM clocks,
+       the top's power grid and third sign-off*). The feed needs the M9 straps aligned with the
+       bump map (specification, Power grid and IR drop).
    * - R13
      - A registered quad input with 650 ps outside leaves 320 ps for stage 1, against about
        440 ps for the fan-out, the v + 1 increment and the first products.
@@ -167,8 +169,9 @@ A later change to the architecture is reviewed in the same way and added here.
        10 cycles.
      - Synthesis met the stage 1 product at high effort (run record First synthesis), and the
        placed partition's limit is stage 3, not stage 1 (run record Address/tag, placement
-       density). Flat timing not yet run. The latency assertion of bench run ``workload``
-       passes.
+       density). The partition signs off at +18.1 ps of setup slack, and the flat timing of the
+       hierarchy meets setup by 8.8 ps at SS (run record *SRAM clocks, the top's power grid and
+       third sign-off*). The latency assertion of bench run ``workload`` passes.
 
 Second reading
 --------------
