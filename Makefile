@@ -26,6 +26,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include eco/eco.mk
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that is rewritten only when the content of its inputs or a tool version changes,
