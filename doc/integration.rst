@@ -71,7 +71,9 @@ is inside each level's Liberty.
 Revisions
 ---------
 
-Two revisions are delivered, and both are signed off separately.
+Two revisions are delivered, and each has its own sign-off. The base revision is signed off. The
+ECO revision is built and its timing, frozen, clock and equivalence checks pass, but its whole
+sign-off has not been run yet (run record *ECO revision of the top*).
 
 - The base revision has quad in on the west edge, at its north end.
 - The ECO revision moves quad in to the north edge, at its west end, and tightens the budgets

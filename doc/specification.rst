@@ -834,22 +834,33 @@ without it and both revisions are delivered.
    :header-rows: 1
 
    * - level
-     - cells (estimate)
+     - routed cells, frozen base
      - 3% limit
    * - top
-     - 11,000
-     - 330
+     - 41,395
+     - 1,241
    * - address/tag
-     - 24,000
-     - 720
+     - 29,641
+     - 889
    * - quadrant
-     - 19,000
-     - 570
+     - 18,533
+     - 555
 
-The limits follow the frozen netlist's counts. The quad-in registers and the texel output
-registers are in the top, so we expect the ECO to touch the top alone. The ECO is a script on
-the frozen database, with its own sign-off configuration, the same limits and its own port
-targets.
+The limits follow the routed counts of the frozen base layout, which the plan's estimates of
+11,000, 24,000 and 19,000 cells preceded. The quad-in registers and the texel output
+registers are in the top, so the ECO touches the top alone, and the partitions' layouts and
+views serve both revisions. The ECO is a script on a copy of the routed base top
+(``eco/tl1_top_eco.tcl``), with its own sign-off configuration, the same locked limits, its own
+port targets and a frozen table that holds the logic, the clock tree, the outline and every pin
+but quad in's to the base layout.
+
+- Quad-in pins stand on M5 and M7 along the north edge from 5 um to 40 um, in the base order,
+  above the quad-in queue. Their port buffers follow them.
+- Only the logic between ``quad_in_valid`` or ``texel_out_ready`` and its first registers and
+  clock gates may be resized, rebuffered or moved. Hold buffers on the quad-in inputs are
+  replaced by as few as the fast corner needs, and late paths may use SLVT cells.
+- The revision adds 1,054 cells and moves 130 (2.9% of the top's cells), and its partial
+  sign-off meets setup by 5.2 ps and hold by 1.1 ps (run record *ECO revision of the top*).
 
 Verification
 ------------

@@ -60,3 +60,13 @@ signoff-tl1_top_eco: build/tl1_top/synth/tl1_top.v build/tl1_top/final/tl1_top.d
 	build/tl1_top_eco/final/tl1_top.def build/tl1_top_eco/final/tl1_top.gds \
 	$(foreach level,tl1_quadrant tl1_addr_tag,$(addprefix build/$(level)/views/$(level),.lef .gds _slow.lib _typical.lib _fast.lib))
 	signoff run signoff/tl1_top_eco.toml -j 4
+
+# PICTURE
+.PHONY: image-tl1_top_eco
+image-tl1_top_eco:
+	LAYOUT_DEF=$(ECO_FINAL)/tl1_top.def \
+	LAYOUT_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)" \
+	LAYOUT_IMAGE=$(ECO_WORK)/tl1_top_eco_full.png \
+	LAYOUT_WIDTH=$$(( 2 * $(or $(IMAGE_WIDTH),800) )) \
+	QT_QPA_PLATFORM=offscreen openroad -exit $(PROJECT_DIR)/scripts/layout_image.tcl
+	magick $(ECO_WORK)/tl1_top_eco_full.png -resize 50% -colors 64 PNG8:$(ECO_WORK)/tl1_top_eco.png

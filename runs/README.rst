@@ -454,10 +454,6 @@ detailed router's. Area is the die.
      - 0
      - 108,279
 
-Pictures: ``tl1_quadrant_place.png``, ``tl1_addr_tag_place.png`` and ``tl1_top_place.png``
-(the placed levels of commit 593f8e3), with the placer's estimate of routing demand at the top
-in ``top_timing_congestion.png`` (802c090), and the global router's demand in the quadrant in
-``quadrant_cts_congestion.png`` (an uncommitted trial of the clock tree record).
    * - :doc:`third_signoff`
      - 0c8ea5d
      - ``tl1_quadrant``, SRAM clock buffers on the net nearest the flops' mean
@@ -522,3 +518,18 @@ in ``top_timing_congestion.png`` (802c090), and the global router's demand in th
      - 6
      - 0
      - 108,278
+   * - :doc:`eco_revision`
+     - a619188
+     - ``tl1_top`` ECO revision, quad in on the north edge, budgets 500 and 550 ps
+     - -10.9 / +2.7, sign-off +5.2 / +1.1, partial sign-off
+     - 0
+     - not rerun
+     - 0
+     - 108,278
+
+Pictures: ``tl1_quadrant_place.png`` and ``tl1_addr_tag_place.png`` (the placed partitions, pictures
+committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 473a2d1) and
+``tl1_top_eco.png`` (the routed ECO revision of commit a619188), with the placer's estimate of
+routing demand at the top in ``top_timing_congestion.png`` (802c090), and the global router's
+demand in the quadrant in ``quadrant_cts_congestion.png`` (an uncommitted trial of the clock
+tree record).

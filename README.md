@@ -13,7 +13,7 @@ The picture is the top level placed on the views of the routed partitions (commi
 
 ## Status
 
-Signed off: the whole `signoff run` of every level ends in SIGNOFF PASS, and the project's own checks pass. The ECO revision is not started. The RTL is frozen (commit ca70e2c), and the outline of every level was
+Base revision signed off: the whole `signoff run` of every level ends in SIGNOFF PASS, and the project's own checks pass. The ECO revision (quad in on the north edge) is built and passes the sign-off checks that were run on it, but its whole sign-off has not been run, so it is not signed off (run record *ECO revision of the top*, commit a619188). The RTL is frozen (commit ca70e2c), and the outline of every level was
 derived at freeze from its placed area (specification, section Outlines at RTL freeze). Every
 level is routed to GDS from `make`. The partitions were signed off on the files of commit
 0c8ea5d, and the top's run reads those of commit 473a2d1, each a whole `signoff run` (run record
@@ -48,7 +48,7 @@ on the outputs of those three runs.
 | scan shift through every chain | every chain shifts | all 14 chains of the hierarchy, 29,558 flops, on the sign-off netlists; quadrant and address/tag chains alone too | `make check-scan`, `check-scan-addr-tag`, `check-scan-hierarchy` | met |
 | miss handling model check | both models pass | pass, 2.6 million states | `make model` | met |
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | met |
-| ECO revision (quad in to the north edge) | signs off with the frozen clock tree | not started | | open |
+| ECO revision (quad in to the north edge) | signs off with the frozen clock tree, budgets 500 and 550 ps | setup +5.2 ps, hold +1.1 ps; frozen logic, clock tree, outline and other pins unchanged; 1,054 cells added and 130 moved (2.9%) | partial `signoff run signoff/tl1_top_eco.toml` (slack, electrical, frozen, clocks, sdc, equiv, structure, crossings, placement, grid, constrained, exceptions, corners, parasitics) | open, whole sign-off not run |
 
 ## What is open
 
@@ -64,7 +64,9 @@ on the outputs of those three runs.
   them to be needed (design review, second reading).
 - The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5,
   which detailed routing clears.
-- The ECO revision has not been started.
+- The ECO revision's whole sign-off has not been run: bench and gate-level simulation, power,
+  IR drop, DRC and LVS of its layout, flat timing and the layout checks are still to come. Its
+  hold slack is 1.1 ps, in the top's own quad-in queue.
 
 ## Building and testing
 
@@ -79,7 +81,9 @@ Other targets:
 
 - `make model`: the Murphi models of the miss handling (needs the rumur package).
 - `make synth`, `make place-LEVEL`, `make equiv`, `make early`.
-- `make signoff`: every level through sign-off, partitions first.
+- `make signoff`: every level through sign-off, partitions first, then the ECO revision.
+- `make final-tl1_top_eco`: the ECO revision's layout, made by `eco/tl1_top_eco.tcl` on a copy of
+  the routed base top, and `make signoff-tl1_top_eco` its sign-off.
 - `make own-checks-layout`: flat timing, skew across the hierarchy, channels, utilization,
   idle power, and the scan shift of the address/tag partition and of the whole hierarchy, on
   the outputs of the three sign-off runs.
@@ -101,5 +105,6 @@ the rest of the project names them only through the variables of `tools/tools.mk
 | `flow/`, `scripts/` | floorplan, pin, macro, supply grid and placement hooks, layout checks and pictures |
 | `checks/` | the project's own checks |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
+| `eco/` | the ECO revision's script and make rules |
 | `runs/` | run table, run records and layout pictures |
 | `tools/` | tool settings, synthesis script and versions |
