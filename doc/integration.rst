@@ -231,6 +231,10 @@ column, which the top's drop depends on. A chip whose bump map differs must move
 
 The drop of the package and bumps is outside the macro's 3%.
 
+The IR-drop figures are taken with 2.5 mW for each ``fakeram_256x64`` and 0.8 mW for each
+``fakeram7_64x28`` added to the SRAMs' own Liberty power, so they rest on more SRAM current than
+the specification's figures, and the real drop can only be lower.
+
 128 copies
 ----------
 

@@ -706,9 +706,10 @@ pins.
 The SRAMs' powers are taken as 2.5 mW for each ``fakeram_256x64`` and 0.8 mW for each
 ``fakeram7_64x28``, 86 mW in all. At about 1.6 W/mm2 the die draws about 170 mW (estimate), so
 standard cells take about 85 mW. The sign-off limits name these powers as ``macro_mw``, which
-the sign-off command adds to each SRAM's Liberty power. A quadrant's eight SRAMs then draw
-42.6 mW where this section gives 20 mW, and the top draws about 256 mW at sign-off, so its
-IR-drop figures are taken at about 1.5 times the power above.
+the sign-off command adds to each SRAM's own Liberty power. Every level is therefore judged at
+more SRAM current than this section gives (a quadrant's eight SRAMs at 42.6 mW, where this
+section gives 20 mW), and since the static drop only grows with current, a level that meets its
+limit at that power meets it with margin.
 
 .. list-table::
    :header-rows: 1

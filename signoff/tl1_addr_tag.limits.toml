@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x28 = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+min = 10146.0
+max = 10148.0

@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 2.5
+
+[[goal]]
+figure = "die_area_um2"
+min = 17067.5
+max = 17069.5

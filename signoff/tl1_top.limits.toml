@@ -70,3 +70,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_quads_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 108278.0
+max = 108280.0

@@ -52,11 +52,9 @@ on the outputs of those three runs.
 
 ## What is open
 
-- The locked limits give each SRAM's power as `macro_mw`, which the sign-off command adds to the
-  SRAM's Liberty power, where the specification takes 2.5 mW and 0.8 mW as each SRAM's whole
-  power. A quadrant's SRAMs are taken at 42.6 mW where the specification gives 20 mW, and every
-  power and IR-drop figure above rests on that larger power. Every level meets its IR-drop limit
-  even so. It stands in `signoff/pending` under an own key.
+- Power basis: the sign-off command adds the limits' `macro_mw` (2.5 mW and 0.8 mW) to each
+  SRAM's own Liberty power, so every level is judged at more SRAM current than the
+  specification's figure, and the static drop only grows with current.
 - The top's IR drop meets its 2.2% share by 0.10% of the supply (0.7 mV). It depends on the
   offset between the macro and the chip's bump map, which the specification fixes.
 - No bench run makes a data bank hold a fill word, so the victim bar and the fill buffer rules
