@@ -31,17 +31,17 @@ check-scan: $(SCAN_NETLIST) $(SCAN_SOURCES)
 	$(call scan_shift,$(OWN_CHECKS_DIR)/scan,$(SCAN_NETLIST),$(SCAN_PLAN),$(SCAN_HOLD))
 
 check-scan-addr-tag: $(SCAN_ADDR_TAG_NETLIST) $(SCAN_SOURCES)
-	$(call scan_shift,$(OWN_CHECKS_DIR)/scan_addr_tag,$(SCAN_ADDR_TAG_NETLIST),$(SCAN_ADDR_TAG_PLAN),$(SCAN_ADDR_TAG_HOLD))
+	$(call scan_shift,$(LAYOUT_CHECKS_DIR)/scan_addr_tag,$(SCAN_ADDR_TAG_NETLIST),$(SCAN_ADDR_TAG_PLAN),$(SCAN_ADDR_TAG_HOLD))
 
 check-scan-hierarchy: $(SCAN_TOP_NETLISTS) $(SCAN_SOURCES)
-	$(call scan_shift,$(OWN_CHECKS_DIR)/scan_hierarchy,$(SCAN_TOP_NETLISTS),$(SCAN_TOP_PLAN),$(SCAN_TOP_HOLD))
+	$(call scan_shift,$(LAYOUT_CHECKS_DIR)/scan_hierarchy,$(SCAN_TOP_NETLISTS),$(SCAN_TOP_PLAN),$(SCAN_TOP_HOLD))
 
 # FLAT TIMING SESSIONS
 # Each view of the flat timing is a session of its own in the layout tool.
 $(FLAT_DIR)/%.tsv: $$(call flat_inputs,$$*)
 	mkdir -p $(@D)
 	FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) FLAT_TOP=tl1_top FLAT_OUT=$(abspath $(@D)/$*) \
-	FLAT_SDC=constraints/tl1_top.$(call flat_mode,$*).sdc FLAT_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(call flat_corner,$*).spef \
+	FLAT_SDC=$(call top_sdc,$(call flat_mode,$*)) FLAT_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(call flat_corner,$*).spef \
 	FLAT_BLOCK_SPEFS="$(call block_spefs,$(call flat_corner,$*))" FLAT_NETLISTS="$(FINAL_NETLISTS)" \
 	FLAT_LIBS="$(call kit_libs,$(call flat_corner,$*))" FLAT_PATHS=$(FLAT_PATHS) \
 	FLAT_TYPICAL_ONLY="$(FLAT_TYPICAL_ONLY)" \
@@ -69,7 +69,7 @@ $(POWER_DIR)/%_nets.saif: $(POWER_DIR)/rtl.log $(POWER_FILES) $(CELL_MODELS)
 # Each window is priced in a layout tool session of its own.
 $(POWER_DIR)/%.tsv: $(POWER_DIR)/%_pins.saif $(POWER_INPUTS)
 	POWER_OUT=$(abspath $(@D)/$*) POWER_TOP=tl1_top POWER_SAIF=$< POWER_SCOPE=tl1_tb/dut \
-	POWER_SDC=constraints/tl1_top.func.sdc POWER_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(POWER_CORNER).spef \
+	POWER_SDC=$(TOP_FUNC_SDC) POWER_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(POWER_CORNER).spef \
 	POWER_BLOCK_SPEFS="$(call block_spefs,$(POWER_CORNER))" POWER_NETLISTS="$(FINAL_NETLISTS)" \
 	POWER_LIBS="$(call kit_libs,$(POWER_CORNER))" \
 	$(PNR_TOOL) -exit checks/window_power.tcl > $(@D)/$*_power.log 2>&1 || { tail -n 20 $(@D)/$*_power.log; exit 1; }
