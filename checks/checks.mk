@@ -37,10 +37,38 @@ check-slvt:
 
 # OWN CHECKS ON LAYOUTS
 # These need routed levels, or placed ones for an estimate, so CI leaves them out.
-.PHONY: own-checks-layout check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power \
-	check-scan-addr-tag check-scan-hierarchy
+.PHONY: own-checks-layout own-checks-layout-base own-checks-layout-eco check-flat-timing check-hierarchy-skew \
+	check-channels check-utilization check-idle-power check-scan-addr-tag check-scan-hierarchy check-eco-budgets
 own-checks-layout: check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power \
 	check-scan-addr-tag check-scan-hierarchy
+
+# REVISION OF THE TOP
+# REVISION=eco checks the ECO revision of the top, with its own constraints and layout, into a
+# folder of its own. The partitions are the same in both revisions. Both revisions can run side
+# by side, as own-checks-layout-base and own-checks-layout-eco.
+REVISION = base
+ECO_SIGNOFF_OUT = build/signoff/tl1_top_eco
+TOP_SHIFT_SDC = constraints/tl1_top.shift.sdc
+ifeq ($(REVISION),base)
+LAYOUT_CHECKS_DIR = $(OWN_CHECKS_DIR)
+SIGNOFF_TOP_OUT = build/signoff/tl1_top
+TOP_FUNC_SDC = constraints/tl1_top.func.sdc
+TOP_SOURCED_SDC = constraints/tl1_top.interface.sdc
+CHANNEL_DEF = $(firstword $(wildcard $(call flow_final,tl1_top)/tl1_top.def) $(call flow_results,tl1_top)/3_place.def)
+else ifeq ($(REVISION),eco)
+LAYOUT_CHECKS_DIR = $(OWN_CHECKS_DIR)/eco
+SIGNOFF_TOP_OUT = $(ECO_SIGNOFF_OUT)
+TOP_FUNC_SDC = constraints/tl1_top_eco.func.sdc
+TOP_SOURCED_SDC = constraints/tl1_top.func.sdc constraints/tl1_top.interface.sdc constraints/tl1_top_eco.budgets.sdc
+CHANNEL_DEF = $(call flow_final,tl1_top_eco)/tl1_top.def
+own-checks-layout: check-eco-budgets
+else
+$(error REVISION is $(REVISION), where base or eco is expected)
+endif
+top_sdc = $(if $(filter func,$1),$(TOP_FUNC_SDC),$(TOP_SHIFT_SDC))
+
+own-checks-layout-base own-checks-layout-eco: own-checks-layout-%:
+	$(MAKE) own-checks-layout REVISION=$*
 
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$1_nldm_211120.lib.gz \
@@ -48,7 +76,6 @@ kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_
 	SIMPLE_$(vt)_$1_nldm_211120.lib.gz)) $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_64x28.lib
 
 # Each level's sign-off output, which holds its final netlist and extracted parasitics.
-SIGNOFF_TOP_OUT = build/signoff/tl1_top
 SIGNOFF_ADDR_TAG_OUT = build/signoff/tl1_addr_tag
 SIGNOFF_QUADRANT_OUT = build/signoff/tl1_quadrant
 FINAL_NETLISTS = $(SIGNOFF_TOP_OUT)/layout/final.v $(SIGNOFF_ADDR_TAG_OUT)/layout/final.v \
@@ -78,7 +105,7 @@ SCAN_TOP_HOLD = rst_n=1 presetn=1
 # FLAT TIMING
 # Every level at once, one session for each mode and corner, since a session with several
 # corners mixes their delays.
-FLAT_DIR = $(OWN_CHECKS_DIR)/flat_timing
+FLAT_DIR = $(LAYOUT_CHECKS_DIR)/flat_timing
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 FLAT_VIEWS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
@@ -87,7 +114,7 @@ FLAT_TYPICAL_ONLY = fakeram_256x64 fakeram7_64x28
 flat_mode = $(word 1,$(subst _, ,$1))
 flat_corner = $(word 2,$(subst _, ,$1))
 flat_inputs = checks/flat_timing.tcl $(FINAL_NETLISTS) $(call corner_spefs,$(call flat_corner,$1)) \
-	constraints/tl1_top.$(call flat_mode,$1).sdc constraints/tl1_top.interface.sdc $(call kit_libs,$(call flat_corner,$1))
+	$(call top_sdc,$(call flat_mode,$1)) $(TOP_SOURCED_SDC) $(call kit_libs,$(call flat_corner,$1))
 
 check-flat-timing: $(FLAT_VIEWS:%=$(FLAT_DIR)/%.tsv)
 	python3 checks/flat_timing.py --paths 3 $(FLAT_DIR) $(FLAT_VIEWS) | tee $(FLAT_DIR)/summary.log
@@ -95,7 +122,7 @@ check-flat-timing: $(FLAT_VIEWS:%=$(FLAT_DIR)/%.tsv)
 # SKEW ACROSS THE HIERARCHY
 # The functional sessions of the flat timing give the arrival at every clk register and SRAM.
 SKEW_LIMIT = 100
-SKEW_DIR = $(OWN_CHECKS_DIR)/hierarchy_skew
+SKEW_DIR = $(LAYOUT_CHECKS_DIR)/hierarchy_skew
 
 check-hierarchy-skew: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/func_$(corner).tsv)
 	mkdir -p $(SKEW_DIR)
@@ -103,12 +130,11 @@ check-hierarchy-skew: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/func_$(corner
 	    | tee $(SKEW_DIR)/skew.log
 
 # PLAIN CHANNELS
-# The top's routed DEF, or its placed one until it is routed. A gap whose area is 1% or more
-# top registers is a logic strip, not a channel.
+# The top's routed DEF, or for the base revision its placed one until it is routed. A gap whose
+# area is 1% or more top registers is a logic strip, not a channel.
 CHANNEL_LIMIT = 12
 CHANNEL_STRIP = 1
-CHANNEL_DIR = $(OWN_CHECKS_DIR)/channels
-CHANNEL_DEF = $(firstword $(wildcard $(call flow_final,tl1_top)/tl1_top.def) $(call flow_results,tl1_top)/3_place.def)
+CHANNEL_DIR = $(LAYOUT_CHECKS_DIR)/channels
 partition_lef = $(firstword $(wildcard build/$1/views/$1.lef) $(call flow_abstract,$1)/$1.lef)
 
 check-channels:
@@ -119,7 +145,7 @@ check-channels:
 # UTILIZATION
 # Each partition's routed DEF, or its placed one until it is routed. The targets and the band of
 # three points come from the floorplan check.
-UTILIZATION_DIR = $(OWN_CHECKS_DIR)/utilization
+UTILIZATION_DIR = $(LAYOUT_CHECKS_DIR)/utilization
 UTILIZATION_LAYOUTS = $(foreach level,tl1_quadrant tl1_addr_tag,\
 	$(level)=$(firstword $(wildcard $(call flow_final,$(level))/$(level).def) $(call flow_results,$(level))/3_place.def))
 
@@ -133,12 +159,12 @@ check-utilization:
 # priced at the typical corner as sign-off prices power. The RTL run gives the windows.
 POWER_LIMIT = 15
 POWER_CORNER = TT
-POWER_DIR = $(OWN_CHECKS_DIR)/idle_power
+POWER_DIR = $(LAYOUT_CHECKS_DIR)/idle_power
 POWER_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("designs/tl1_top.json"))["bench"]["timescale"])')
 POWER_FILES = $(POWER_DIR)/netlist.v model/sram/fakeram_256x64.sv model/sram/fakeram7_64x28.sv \
 	$(call bench_files,tl1_top) checks/power_window.sv
 POWER_INPUTS = checks/window_power.tcl $(FINAL_NETLISTS) $(call corner_spefs,$(POWER_CORNER)) \
-	constraints/tl1_top.func.sdc constraints/tl1_top.interface.sdc $(call kit_libs,$(POWER_CORNER))
+	$(TOP_FUNC_SDC) $(TOP_SOURCED_SDC) $(call kit_libs,$(POWER_CORNER))
 
 $(POWER_DIR)/netlist.v: $(FINAL_NETLISTS) checks/idle_power.py
 	python3 checks/idle_power.py netlist --top tl1_top $@ $(FINAL_NETLISTS)
@@ -152,4 +178,28 @@ $(POWER_DIR)/%_pins.saif: $(POWER_DIR)/%_nets.saif $(FINAL_NETLISTS) checks/idle
 check-idle-power: $(POWER_DIR)/load.tsv $(POWER_DIR)/idle.tsv
 	python3 checks/idle_power.py judge --limit $(POWER_LIMIT) $(POWER_DIR) | tee $(POWER_DIR)/summary.log
 
+# ECO PORT BUDGETS
+# The ECO's budgets of quad in and texels out, held on the constraints as sign-off read them.
+# Sign-off binds the first port entry that matches, which is the locked base limit, so its own
+# check does not see a budget that falls back to the base one. It writes its audit at SS alone,
+# so FF is read from the constraints that its timer wrote out.
+ECO_BUDGETS_OUT = $(if $(filter eco,$(REVISION)),$(SIGNOFF_TOP_OUT),$(ECO_SIGNOFF_OUT))
+ECO_BUDGETS = quad_in_=500 texel_out_=550
+ECO_BUDGET_FILES = $(ECO_BUDGETS_OUT)/timing/func/SS/audit.tsv $(ECO_BUDGETS_OUT)/timing/func/FF/effective.sdc
+
+check-eco-budgets:
+	mkdir -p $(OWN_CHECKS_DIR)/eco/eco_budgets
+	python3 checks/eco_budgets.py --design designs/tl1_top.json --netlist $(ECO_BUDGETS_OUT)/layout/final.v \
+	    $(addprefix --budget ,$(ECO_BUDGETS)) $(ECO_BUDGET_FILES) | tee $(OWN_CHECKS_DIR)/eco/eco_budgets/budgets.log
+
 include tools/checks_tools.mk
+
+# CELL COUNTS
+# Each level's cells by kind, as placed and as routed. The ECO revision is made on the routed base
+# top, so it has no placement of its own.
+.PHONY: cell-kinds
+cell-kinds:
+	python3 $(PROJECT_DIR)/scripts/cell_kinds.py \
+		$(foreach level,$(LEVELS),--level $(level) placed=$(call flow_results,$(level))/3_place.def \
+		routed=$(call flow_final,$(level))/$(level).def) \
+		--level tl1_top_eco routed=$(call flow_final,tl1_top_eco)/tl1_top.def

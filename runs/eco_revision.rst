@@ -129,7 +129,10 @@ What was not run
 - The whole sign-off of the revision was not run, so it is not signed off. Bench, gate-level
   simulation, coverage, mutants, power, IR drop, DRC and LVS of the ECO layout are still to
   come.
-- Flat timing of the hierarchy and the project's layout checks were not run on the ECO layout.
-- The hold slack of 1.1 ps leaves almost nothing for the 4 to 6 ps that flat timing has cost
-  partitions before. The worst hold paths end in the top's own quad-in queue, not in a
-  partition.
+- The project's layout checks were run on the output of the first partial run (run record *Own
+  checks*, section Both revisions of the top). Flat timing of the hierarchy fails hold by 4.1 ps
+  at SS, in both modes, on the path from ``quad_in_v[47]`` to
+  ``u_quad_in.g_entry[0].fields_q[111]``, which sign-off passes with +2.4 ps at SS and +1.1 ps at
+  FF. The flat session counts the port budgets from a quadrant register whose clock arrives
+  6.5 ps earlier than the top register that sign-off uses. At FF that path keeps +0.2 ps. Every
+  other check passes, the ECO port budgets included. The layout has not been repaired for this.

@@ -215,9 +215,9 @@ Checks on layouts
 -----------------
 
 Seven more checks read the layouts, so CI, which runs before any level is routed, leaves them
-out. ``make -j2 own-checks-layout`` runs them all. Each leaves its log in
-``build/own_checks/CHECK``, and exits non-zero on a fault or when an input is missing or cannot
-be read.
+out. ``make -j2 own-checks-layout`` runs them all on the base revision of the top. Each leaves its
+log in ``build/own_checks/CHECK``, and exits non-zero on a fault or when an input is missing or
+cannot be read. The ECO revision is checked as well (see Both revisions of the top below).
 
 .. list-table::
    :header-rows: 1
@@ -718,3 +718,173 @@ for the stand-ins here:
        SIGNOFF_TOP_OUT=build/own_checks/dev/tl1_top SIGNOFF_ADDR_TAG_OUT=build/own_checks/dev/tl1_addr_tag
 
 The flat sessions and the simulations are redone only when their inputs change.
+
+Both revisions of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The make variable ``REVISION`` selects the top that the layout checks read. ``base`` is the
+default and behaves as above. ``REVISION=eco`` reads the ECO revision:
+
+- the top's sign-off output ``build/signoff/tl1_top_eco`` (final netlist and parasitics),
+- the functional constraints ``constraints/tl1_top_eco.func.sdc``, which source the base ones and
+  then set the revision's budgets from ``constraints/tl1_top_eco.budgets.sdc``,
+- the base shift constraints, unchanged,
+- the routed DEF ``build/tl1_top_eco/final/tl1_top.def`` for the channels, with no placed DEF to
+  fall back on, since the revision is made on the routed base,
+- the same partitions as the base revision.
+
+Its logs go to ``build/own_checks/eco/CHECK``, so the two revisions' results stand side by side.
+It also runs one more check, the ECO port budgets below. ``make own-checks-layout-base`` and
+``make own-checks-layout-eco`` run each revision in a make of its own, and ``make -j2
+own-checks-layout-base own-checks-layout-eco`` runs both.
+
+The whole sign-off of the revision has not been run, so the figures below read the output of its
+partial run ``--only slack,electrical,frozen,clocks,sdc``, which holds the final netlist and the
+parasitics of all three corners:
+
+.. code-block:: text
+
+   make -k -j2 own-checks-layout REVISION=eco SIGNOFF_TOP_OUT=build/signoff/tl1_top_eco.timing
+
+The four flat sessions took 87 s with two side by side. The idle power took 11 minutes, run alone
+with ``-j1`` because each of its two netlist simulations takes two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base (473a2d1)
+     - ECO (a619188)
+   * - flat timing, setup
+     - +8.8 ps (func SS)
+     - +6.1 ps (func SS), ``u_quadrant0`` chain 1 to ``scan_out[1]``
+   * - flat timing, hold
+     - +9.9 ps (func FF)
+     - **-4.1 ps** (func SS and shift SS), ``quad_in_v[47]`` to ``u_quad_in.g_entry[0]``, fail
+   * - skew across the hierarchy
+     - 67.4 ps at SS, 59.0 ps at FF
+     - 67.4 ps at SS, 59.0 ps at FF
+   * - plain channels
+     - 8.316 um
+     - 8.316 um (column to quadrant 0)
+   * - utilization
+     - 54.0% and 54.4%
+     - 54.0% and 54.4% (the same partitions)
+   * - idle power
+     - 3.0%
+     - 3.0% (1.654 mW idle against 54.516 mW)
+   * - scan shift, address/tag partition
+     - chains of 2,355 and 2,355 flops
+     - chains of 2,355 and 2,355 flops
+   * - scan shift, whole hierarchy
+     - 14 chains, 29,558 flops
+     - 14 chains, 29,558 flops, the same lengths and order
+   * - ECO port budgets
+     -
+     - 1,225 ports at SS and FF, pass
+
+The flat sessions give, for each view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - setup WNS (ps)
+     - worst setup endpoint
+     - hold WNS (ps)
+     - worst hold endpoint
+   * - func SS
+     - +6.1
+     - ``scan_out[1]``, then ``texel_out_ready`` to the ``g_out_slot[3]`` clock gate (+8.2)
+     - -4.1
+     - ``u_quad_in.g_entry[0].fields_q[111]`` from ``quad_in_v[47]``
+   * - func FF
+     - +173.5
+     - ``texel_out_ready`` to the ``g_out_slot[0]`` clock gate
+     - +0.2
+     - the same quad-in path
+   * - shift SS
+     - +459.1
+     - ``u_counters.data_q[29]`` from ``u_apb.read_select[0]``
+     - -4.1
+     - the same quad-in path
+   * - shift FF
+     - +733.5
+     - ``u_counters.data_q[29]`` from ``u_apb.read_select[0]``
+     - +0.2
+     - the same quad-in path
+
+The one failing endpoint is the one that sign-off passes with its least hold slack (+2.4 ps at SS,
++1.1 ps at FF). Both sessions time the same cells:
+
+.. code-block:: text
+
+   Startpoint: quad_in_v[47] (input port clocked by clk)
+   Endpoint: u_quad_in.g_entry[0].fields_q[111]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+   func SS, min                                                  flat     sign-off
+     reference pin of the input delay (clock arrival)           421.5    428.0
+       flat:     u_quadrant2/g_bank[1].u_bank.entry_mask[4][14]$_DFFE_PP_/CLK
+       sign-off: u_texel_out.g_skid[1].g_slot[5].data_q[13]$_DFF_P_/CLK
+     quad_in_v[47] (in)                                           9.5     11.8
+     hold35595/Y (HB1xp67_ASAP7_75t_R)                           40.5     38.1
+     port_buf_quad_in_v_47_13580/Y (BUFx4_ASAP7_75t_R)           46.5     46.5
+     u_quad_in.g_entry[0].fields_q[111]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+     data arrival                                                519.2    525.8
+     capture clock at CLK, through u_quad_in.g_entry[0].u_gate.u_icg
+       and clkbuf_leaf_3__10853_                                 507.6    507.5
+     uncertainty 8.0, library hold 7.8, required                 523.4    523.4
+     slack                                                        -4.1     +2.4
+
+The port budgets count from the mean clock arrival that sign-off's helper finds when the
+constraints are read. Sign-off times the top with the partitions as views, and the helper picks
+a top register. In the flat session it averages over every register of the hierarchy and picks a
+quadrant register whose early arrival is 6.5 ps sooner, so the input data leaves 6.5 ps earlier.
+The data path and the capture clock agree within 2.4 ps per cell and 0.1 ps in all. With its
+hold padding taken off the quad-in inputs, the revision keeps only what the fast corner needs at
+sign-off's reference, and the slow corner's smaller margin is used up by the earlier reference.
+In the base revision the quad-in inputs keep their hold buffers, and the worst hold path, at
++9.9 ps, lies in the address/tag partition. The layout was not changed here.
+
+ECO port budgets
+~~~~~~~~~~~~~~~~
+
+The revision's sign-off configuration gives quad in 500 ps and texels out 550 ps, but the locked
+limits of the base top, included first, give 400 and 450 ps. Sign-off's constraint check binds the
+first port entry that matches each port, so it may hold the revision to the base budgets and pass
+constraints that fell back to them. Its verbose output does not tell which entry binds (``pass
+input_delay/func: holds at 3 corners`` in a run with ``--only sdc -v``). ``make check-eco-budgets``
+(``checks/eco_budgets.py``) therefore reads the constraints as the sign-off timer read them and
+holds every quad-in port (the inputs and ``quad_in_ready``) to a ``-max`` delay of at least 500 ps,
+and every texels-out port (``texel_out_ready`` and the outputs) to at least 550 ps. The ports are
+taken from the top module of the final netlist, 1,225 in all. A port without a ``-max`` delay, a
+lower one, a missing or unreadable file, or a file with no port delays fails.
+
+Sign-off writes its record of the constraints as read (``timing/func/SS/audit.tsv``) at SS only.
+For FF the check reads the constraints that the timer wrote out at that corner
+(``timing/func/FF/effective.sdc``, in ns). Each file's time unit is taken from its period of
+``clk``. The check reads ``build/signoff/tl1_top_eco``, or with ``REVISION=eco`` the folder
+that ``SIGNOFF_TOP_OUT`` names, and ``ECO_BUDGETS_OUT`` names any other.
+
+.. code-block:: text
+
+   $ make check-eco-budgets REVISION=eco SIGNOFF_TOP_OUT=build/signoff/tl1_top_eco.timing
+   build/signoff/tl1_top_eco.timing/timing/func/SS/audit.tsv: 1225 ports held to a budget
+   build/signoff/tl1_top_eco.timing/timing/func/FF/effective.sdc: 1225 ports held to a budget
+   ECO budgets: quad_in_* 500 ps, texel_out_* 550 ps: PASS
+
+On the base top's sign-off output every port fails, at both corners:
+
+.. code-block:: text
+
+   $ make check-eco-budgets ECO_BUDGETS_OUT=build/signoff/tl1_top
+   FAULT build/signoff/tl1_top/timing/func/SS/audit.tsv: quad_in_base[*] (31 ports) set_input_delay -max 400 ps, under 500 ps
+   ...
+   FAULT build/signoff/tl1_top/timing/func/SS/audit.tsv: texel_out_data[*] (1024 ports) set_output_delay -max 450 ps, under 550 ps
+   ...
+   ECO budgets: quad_in_* 500 ps, texel_out_* 550 ps: FAIL
+
+It also passes on the output of the ``--only sdc -v`` run (``build/signoff/tl1_top_eco.sdc_v``).
+It fails without the revision's whole sign-off output, which does not exist yet, on a file
+without a clock or without port delays, on a copy of the audit without the quad-in lines (every
+quad-in port without a ``-max`` delay), and on a copy of the FF constraints with
+``quad_in_u[5]`` at 450 ps.

@@ -53,8 +53,11 @@ synthesis estimate of the layout (wires, clock tree, port buffers) against 1,000
      - 2
 
 The whole block then holds 15,509 + 22,852 + 4 x 13,726 = 93,265 cells before layout, against the
-planned 111,000 as placed. Each level is well inside its planned size (38,000 for the quadrant,
-48,000 for the address/tag partition and 22,000 for the top).
+planned 111,000 as placed. *Trnava-TL1 specification* estimates 19,000 cells for the quadrant,
+24,000 for the address/tag partition and 11,000 for the top. Both partitions are under their
+estimates, and the top is 41% over its own. Every level is well inside the size check of sign-off.
+The locked limits plan 38,000, 48,000 and 22,000 cells, and the check allows 1.5 times that (57,000,
+72,000 and 33,000), buffers and ties aside.
 
 Timing at synthesis
 -------------------

@@ -39,7 +39,7 @@ on the outputs of those three runs.
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage check | met |
 | mutants | 26 of 30, 14 of 20 in control | quadrant 27 and 18, address/tag 27 and 18, top 29 and 18 | sign-off mutants check | met |
 | request queue depth | 4 to 12, one quad per cycle | 8 | run record Queue depth | chosen |
-| cells as placed | about 111,000 | 120,917 placed (4 x 16,154 + 27,712 + 28,589), 145,168 routed (4 x 18,533 + 29,641 + 41,395) | `checks/slvt_share.py` on the placed DEFs | 9% over at placement, about 1,250 of the top's cells are port buffers |
+| cells as placed | about 111,000 | 120,917 placed (4 x 16,154 + 27,712 + 28,589), 145,168 routed (4 x 18,533 + 29,641 + 41,395) | `checks/slvt_share.py` on the placed DEFs | 9% over at placement, all of it in the top, which places 28,589 cells against 11,000, 9,909 repair and 1,300 port buffers among them (run record *Cell counts by kind*) |
 | SLVT share | at most 32% of cells | 4.9% of all cells as routed (address/tag 24.2%, other levels 0%) | `checks/slvt_share.py` on the final DEFs | met |
 | utilization | quadrant 53%, address/tag 52% | routed 54.0% and 54.4% | `make check-utilization` on the final DEFs | met |
 | plain top channels | at most 12 um | 8.316 um (column to quadrant 0) | `make check-channels` | met |
