@@ -20,13 +20,14 @@ CLOCKS_tl1_top := clk pclk
 SYNTH_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
 PLACED_NETLISTS := $(foreach level,$(LEVELS),build/$(level)/placed/$(level).v)
 
-.PHONY: all synth synth-summary equiv bench model signoff $(foreach level,$(LEVELS),signoff-$(level)) early test test-quadrant clean FORCE
+.PHONY: all synth synth-summary equiv bench model signoff signoff-all $(foreach level,$(LEVELS),signoff-$(level)) early test test-quadrant clean FORCE
 all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
 -include eco/eco.mk
+-include flow/handoff.mk
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that is rewritten only when the content of its inputs or a tool version changes,
@@ -63,7 +64,7 @@ equiv-%: build/%/equiv/synth.txt
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES = $(call design_files,tl1_top) model/sram/fakeram_256x64.sv model/sram/fakeram7_64x28.sv $(call bench_files,tl1_top)
 
-build/sim/bench.inputs: STAGE_INPUTS = designs/tl1_top.json $(KIT_MODELS) $(BENCH_FILES) $(wildcard tests/cases/*)
+build/sim/bench.inputs: STAGE_INPUTS = designs/tl1_top.json $(KIT_MODELS) $(BENCH_FILES) $(filter-out tests/cases/faults,$(wildcard tests/cases/*))
 
 bench: $(foreach run,$(call bench_runs,tl1_top),build/sim/$(run).log)
 
@@ -73,11 +74,21 @@ model:
 	model/murphi/run.sh
 
 # SIGN-OFF
-# One level at a time, partitions first, since each run takes most of the machine.
-signoff: signoff-tl1_top
+# The two partitions are signed off side by side, and then the base top and the ECO revision,
+# which both need the partitions' whole runs. Each run has a fixed number of jobs, so that two
+# fit the machine and a run repeats. The layouts of the top and of the ECO revision are built
+# while the partitions' runs go on.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?=
+SIGNOFF_LEVEL_JOBS = 4
 
-signoff-tl1_addr_tag: | signoff-tl1_quadrant
-signoff-tl1_top: | signoff-tl1_addr_tag
+signoff:
+	+$(MAKE) -k -j $(SIGNOFF_LEVEL_JOBS) --no-print-directory signoff-all
+
+signoff-all: signoff-tl1_quadrant signoff-tl1_addr_tag signoff-tl1_top signoff-tl1_top_eco \
+    signoff-checks-base signoff-checks-eco
+
+signoff-tl1_top: | signoff-tl1_quadrant signoff-tl1_addr_tag
 
 # Each level names the files of its configuration, so that make builds them or says which is missing.
 $(foreach level,$(LEVELS),$(eval signoff-$(level): build/$(level)/synth/$(level).v \
@@ -88,7 +99,22 @@ signoff-tl1_top: $(foreach level,tl1_quadrant tl1_addr_tag,$(addprefix build/$(l
     .lef .gds _slow.lib _typical.lib _fast.lib))
 
 $(foreach level,$(LEVELS),signoff-$(level)):
-	signoff run signoff/$(subst signoff-,,$@).toml -j 4
+	signoff run signoff/$(subst signoff-,,$@).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The own layout checks of each revision read its sign-off outputs.
+.PHONY: signoff-checks-base signoff-checks-eco
+signoff-checks-base: | signoff-tl1_quadrant signoff-tl1_addr_tag signoff-tl1_top
+	$(MAKE) -k own-checks-layout REVISION=base
+
+signoff-checks-eco: | signoff-tl1_quadrant signoff-tl1_addr_tag signoff-tl1_top_eco
+	$(MAKE) -k own-checks-layout REVISION=eco
+
+# RELEASE
+# Every configuration with the release bars, and then the hand-off views of both revisions.
+.PHONY: release
+release:
+	+$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	+$(MAKE) --no-print-directory handoff
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
@@ -105,10 +131,17 @@ $(foreach level,$(LEVELS),$(eval build/$(level)/equiv/placed.inputs: build/$(lev
 # CONTINUOUS INTEGRATION
 # The bench on RTL at every level with coverage and the drawn mutants, the quadrant through placement with its netlist proved against the RTL, the own
 # checks, and the constraints of every level held to their limits. Every stage runs even after one fails, and any failure fails
-# the test. The level runs of a stage write to folders of their own, so they go side by side.
+# the test. The level runs write to folders of their own, so they go side by side, and the layout steps run beside them.
+# The top's run has the most mutants to simulate, so it gets the most jobs.
+FUNCTION_JOBS = 4
+FUNCTION_JOBS_tl1_top = 5
+
+.PHONY: test-layout
 test:
+	+$(MAKE) -k -j 4 -O $(foreach level,$(LEVELS),function-$(level)) test-layout
+
+test-layout:
 	@status=0; \
-	$(MAKE) -k -j 3 -O $(foreach level,$(LEVELS),function-$(level)) || status=1; \
 	$(MAKE) synth || status=1; \
 	$(MAKE) test-quadrant || status=1; \
 	$(MAKE) -k own-checks || status=1; \
@@ -117,7 +150,8 @@ test:
 
 # The RTL is frozen, so coverage runs with the mutants.
 function-%: FORCE
-	signoff run signoff/$*.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/$*.function
+	signoff run signoff/$*.toml -j $(or $(FUNCTION_JOBS_$*),$(FUNCTION_JOBS)) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/$*.function
 
 test-quadrant: build/tl1_quadrant/synth/tl1_quadrant.v
 	$(MAKE) place-tl1_quadrant

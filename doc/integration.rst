@@ -4,42 +4,61 @@ Trnava-TL1 integration notes
 Trnava-TL1 is delivered as one hardened macro, ``tl1_top``, which holds the address/tag
 partition and the four bank quadrants already merged. The chip places 128 copies, one in each
 shader multiprocessor. These notes give what the chip team receives and what it must provide.
-The ports and their behaviour are specified in the interface specification (*Trnava-TL1
-interface*), and the design in *Trnava-TL1 specification*.
+The ports and their behaviour are specified in *Trnava-TL1 interface*, and the design in
+*Trnava-TL1 specification*.
 
-RTL freeze has not been declared yet, and no routed view has been released. Figures marked as
-estimates stand until the first routed release.
+Revisions
+---------
+
+The macro comes in two revisions, and each is signed off by its own runs, which the project
+overview names (*Trnava-TL1*, section Status). The base revision is the one to integrate. The
+ECO revision follows the multiprocessor's floorplan revision and is used only once the
+multiprocessor owner approves that revision.
+
+The ECO revision changes three things:
+
+- Quad in moves from the west edge, at its north end, to the north edge, at its west end.
+- The outside budget of quad in grows from 400 to 500 ps.
+- The outside budget of texels out grows from 450 to 550 ps.
+
+The logic, the clock tree, the SRAM placement, both partitions and every other pin are the
+same in both revisions, and both netlists are equivalent to the same frozen RTL. The ECO
+revision changes only cells of the top (*Trnava-TL1 specification*, section ECO revision).
 
 Hand-off views
 --------------
 
-Each level is delivered with the same set of views. The chip needs the top's views. The
-partitions' views are for flat timing and for tracing a fault to its level.
+``make handoff`` copies each level's views from the sign-off run that passed it into
+``build/handoff/REVISION/LEVEL/``: ``base/tl1_top``, ``eco/tl1_top``, ``base/tl1_quadrant`` and
+``base/tl1_addr_tag``. The partitions are the same in both revisions, so they are handed over
+once, under ``base``, and serve both. The chip needs the top's views alone. The partitions'
+views are for flat timing and for tracing a fault to its level.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``tl1_top``
-     - ``tl1_addr_tag``, ``tl1_quadrant``
-   * - GDS
-     - with the partitions and SRAMs merged
-     - the partition alone
-   * - LEF abstract
-     - pins, obstructions M1 to M9
-     - pins, obstructions M1 to M6
-   * - Liberty
-     - slow, fast and typical corner
-     - slow, fast and typical corner
-   * - netlist (Verilog)
-     - top cells, partitions as instances
-     - flat
-   * - SPEF
-     - slow (RC max) and fast (RC min)
-     - slow and fast
-   * - SDC
-     - ``func`` and ``shift`` modes
-     - ``func`` and ``shift`` modes
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - layout, for the top with the partitions and SRAMs merged
+   * - ``LEVEL.lef``
+     - abstract: pins, and obstructions over the outline, M1 to M9 for the top and M1 to M6
+       for a partition
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models, one corner each (see Timing models)
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - final netlist, without and with supply pins. The top's holds the partitions as
+       instances.
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics as sign-off extracted them
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as sign-off read them
+   * - ``MANIFEST``
+     - sha256 of every file, the commit, and the verdict line of the sign-off run
+
+The manifest step fails when the run did not pass, or when the GDS is not the one that the run
+judged. The SRAMs have no views of their own. They are inside the GDS, and their timing is
+inside each level's models.
 
 .. list-table::
    :header-rows: 1
@@ -65,81 +84,180 @@ partitions' views are for flat timing and for tracing a fault to its level.
      - 25 C
      - power and IR drop
 
-The SRAMs have no views of their own in the hand-off. They are inside the GDS and their timing
-is inside each level's Liberty.
+Pins
+----
 
-Revisions
----------
-
-Two revisions are delivered, and each has its own sign-off. The base revision is signed off. The
-ECO revision is built and its timing, frozen, clock and equivalence checks pass, but its whole
-sign-off has not been run yet (run record *ECO revision of the top*).
-
-- The base revision has quad in on the west edge, at its north end.
-- The ECO revision moves quad in to the north edge, at its west end, and tightens the budgets
-  of quad in and texels out.
-
-The logic, the clock tree, the SRAM placement and every other pin are the same in both, and
-both netlists are equivalent to the same frozen RTL. The ECO revision is used once the
-multiprocessor's floorplan revision is approved. Until then the chip takes the base revision.
-
-Pins and edges
---------------
+The die is 313.83 x 345.024 um. Every signal pin sits on an edge, 0.2 um deep, and the figures
+below are pin centres read from each revision's LEF by ``scripts/lef_pin_edges.py --order``.
+The two abstracts differ in quad in alone.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - base edge
-     - ECO edge
-     - outside budget, base
-     - outside budget, ECO
-   * - quad in
-     - west, north end
-     - north, west end
+     - edge, base
+     - edge, ECO
+     - layers
+     - order
+   * - quad in (187 pins)
+     - west, y 320.076 to 343.980 um
+     - north, x 5.100 to 39.900 um
+     - base M4 and M6, ECO M5 and M7
+     - ``quad_in_valid``, ``quad_in_ready``, ``quad_in_format``, ``quad_in_tag``,
+       ``quad_in_u``, ``quad_in_v``, ``quad_in_base``, ``quad_in_pitch``, each bus from bit 0,
+       from the south (base) or the west (ECO)
+   * - texels out (1,038)
+     - east, y 16.476 to 342.928 um
+     - same
+     - M4 and M6
+     - from the south: ``texel_out_data[0:511]``, ``texel_out_valid``, ``texel_out_ready``,
+       ``texel_out_tag[0:11]``, ``texel_out_data[512:1023]``
+   * - line request (44)
+     - south, x 3.084 to 35.244 um
+     - same
+     - M5
+     - from the west: ``line_req_valid``, ``line_req_ready``, ``line_req_addr[0:32]``,
+       ``line_req_slot[0:8]``
+   * - fill (1,035)
+     - south, x 47.100 to 244.496 um
+     - same
+     - M5 and M7
+     - from the west: ``fill_data`` bits i, i + 256, i + 512 and i + 768 side by side for i
+       from 0 to 127, then ``fill_valid``, ``fill_ready``, ``fill_slot[0:8]``, then i from
+       128 to 255
+   * - clocks, resets, scan (33)
+     - west, y 304.428 to 308.844 um
+     - same
+     - M4 and M6
+     - from the south: ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``,
+       ``scan_in[0:13]``, ``scan_out[0:13]``
+   * - APB (81)
+     - west, y 308.944 to 319.952 um
+     - same
+     - M4 and M6
+     - from the south: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+
+The north edge carries no pin in the base revision, and the west edge above APB carries none in
+the ECO revision.
+
+Port budgets
+------------
+
+A budget is the part of the cycle that lies outside the macro. An input budget is the latest
+arrival after the clock edge, and an output budget the time left to the receiving register.
+Every port has a minimum of 0 on the same edge. The macro was timed with a ``BUFx4`` driving
+each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional, base
+     - functional, ECO
+     - shift
+   * - quad in, inputs and ``quad_in_ready``
+     - ``clk``
      - 400 ps
      - 500 ps
-   * - texels out
-     - east
-     - east
+     - 400 ps
+   * - texels out, outputs and ``texel_out_ready``
+     - ``clk``
      - 450 ps
      - 550 ps
-   * - line request
-     - south, x 2.3 to 36.9 um
-     - south, x 2.3 to 36.9 um
      - 450 ps
+   * - line request, fill
+     - ``clk``
      - 450 ps
-   * - fill
-     - south, x 44.9 to 277.1 um
-     - south, x 44.9 to 277.1 um
      - 450 ps
      - 450 ps
    * - APB
-     - west
-     - west
-     - 4.5 ns
-     - 4.5 ns
-   * - clocks, resets, scan
-     - west
-     - west
-     -
-     -
+     - ``pclk``
+     - 4,500 ps
+     - 4,500 ps
+     - 4,500 ps
+   * - ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - 400 ps
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - ``pclk``
+     - 400 ps
+     - 400 ps
+     - 400 ps
 
-The budgets are the part of the cycle that lies outside the macro. An input budget is the
-latest arrival after the ``clk`` edge (``pclk`` for APB), and an output budget is the time left
-to the receiving register. The macro was timed with a ``BUFx4`` driving each input and 10 fF on
-each output. The north edge carries no pin in the base revision. The die is 313.83 x 345.024 um.
+In shift mode ``clk`` and ``pclk`` both run at 10 ns and every port keeps its base budget, in
+the ECO revision too. Functional mode holds ``scan_en`` low. ``rst_n`` and ``presetn`` arrive at
+the edge of their own clock and are bounded to 1,000 ps with no hold check, since they are
+synchronized inside.
+
+The budgets count from the mean clock arrival at the macro's port registers, not from the clock
+pin. Flat timing of the hierarchy, with a ``BUFx4`` on the clock pins, puts the register
+nearest that mean at these arrivals after the clock edge, and the chip balances its own
+registers on these interfaces to them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, early / late
+     - ``pclk``, early / late
+   * - SS
+     - 424 / 504 ps
+     - 85 / 104 ps
+   * - FF
+     - 247 / 294 ps
+     - 45 / 54 ps
+
+The ECO revision's arrivals differ from these by 3 ps at most (run record *Timing models of the
+top*).
+
+Timing models
+-------------
+
+Each of the top's models is written from the routed top, one corner a session, on the
+parasitics that sign-off extracted, and from constraints without the driving cell, which the
+chip adds. Its clock tree and clock-to-output arcs carry the 5% on-chip variation of the
+sign-off constraints, so the chip should take its own derate off the macro's cell to avoid
+counting it twice.
+
+We compared the slow and fast models of both revisions with flat timing of the whole hierarchy
+at every port, setup and hold at both corners (run record *Timing models of the top*). Every
+port reads within 1.2 ps of flat timing or harsher, except these:
+
+- ``scan_in[5]`` reads up to 6.7 ps kinder in hold. It enters a quadrant's chain, and the model
+  holds the quadrant's own model where flat timing holds its netlist.
+- ``rst_n`` and ``presetn`` under ``set_max_delay -ignore_clock_latency`` read up to 74 ps
+  kinder, because the model folds the clock latency into their checks. Flat timing leaves them
+  924 ps.
+
+Outputs other than APB's read 6 to 39 ps harsher than flat timing, which credits the clock tree
+that the macro's reference register shares with the launching register. The chip's registers
+share no tree inside the macro, so the model's figure is the one to use.
+
+The model writer leaves out path exceptions given with ``-through`` or ``-to`` and warns about
+it. In the top's constraints these are the crossings between ``clk`` and ``pclk``, which stay
+inside the macro, and a layout bound on ``scan_en``. The multicycle on ``scan_en`` is left out
+as well, so its setup check (1,446 ps at SS) is met only at the 10 ns of shift mode. The chip
+must hold ``scan_en`` low by case analysis in functional mode.
+
+The typical models and the shift mode were not compared with flat timing.
 
 Clocks and resets
 -----------------
+
+Clocks, resets and their rules are specified in *Trnava-TL1 interface*, section Clocks and
+resets. The chip must provide:
 
 .. list-table::
    :header-rows: 1
 
    * - signal
-     - the chip provides
+     - requirement
    * - ``clk``
-     - 1,000 ps in functional mode, 10 ns in scan shift
+     - 1,000 ps in functional mode, 10 ns in shift
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - ``rst_n``
@@ -147,71 +265,40 @@ Clocks and resets
    * - ``presetn``
      - low for at least 3 ``pclk`` cycles, with ``pclk`` running
    * - ``scan_en``
-     - 0 in functional mode
+     - low in functional mode
 
-Both resets are asynchronous at the pins and are synchronized inside, so they may be driven from
-any domain and asserted at any time, alone or together. The 40 ns of ``rst_n`` lets the APB
-domain see every core reset, whatever the ratio of the clocks. After ``rst_n`` rises,
-``quad_in_ready`` rises within 80 ``clk`` cycles. After ``presetn`` rises, the first APB
-transfer may start in the third ``pclk`` cycle.
-
-The macro's clock tree is built and balanced inside it. The port budgets are measured from the
-mean clock arrival at the macro's port registers, whose insertion delay at each corner is in
-the Liberty views, and the chip balances its own registers on these interfaces against it.
+Both resets are synchronized inside, so they may come from any domain at any time. The macro's
+clock tree is built and balanced inside it.
 
 Memory side
 -----------
 
-The memory side answers line requests with fills. The macro keeps at most 16 requests
-outstanding, all with different slots, so the memory side needs room for 16. It must keep
-these rules.
-
-- A fill names the ``line_req_slot`` of its request and carries the whole 128-byte line.
-- Fills may come back in any order, and as early as the cycle after the request was taken.
-- No fill may be returned for a request made before a core reset. Such a fill is dropped as
-  stale and counted, but its slot may already be pending for another line, so it must not be
-  sent.
-
-A stale fill is taken and dropped, counted in ``STALE_FILLS`` and flagged in
-``STATUS.STALE_FILL``. The chip's software should treat that flag as a fault of the memory side.
+The macro keeps at most 16 line requests outstanding, all with different slots, so the memory
+side needs room for 16. Fills may come back in any order, from the cycle after their request
+was taken. No fill may be returned for a request made before a core reset: it is dropped and
+counted in ``STALE_FILLS``, but its slot may already be pending again. The chip's software
+should treat ``STATUS.STALE_FILL`` as a fault of the memory side.
 
 Scan
 ----
 
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - width
-     - use
-   * - ``scan_en``
-     - 1
-     - shift enable, also the test enable of every clock gate
-   * - ``scan_in``
-     - 14
-     - chain inputs
-   * - ``scan_out``
-     - 14
-     - chain outputs
-
-Chains 0 to 12 are clocked by ``clk`` and chain 13 by ``pclk``. The chains of each level are
-listed in the interface specification, section Scan. In shift mode both clocks run at 100 MHz
-and every clock gate is open. The quadrants' chains are the longest, at about 2,400 flops
-(first synthesis).
+The 14 chains and their ports are given in *Trnava-TL1 interface*, section Scan. Chains 0 to 12
+are clocked by ``clk`` and chain 13 by ``pclk``. In shift mode both clocks run at 100 MHz,
+``scan_en`` is high and every clock gate is open. The quadrants' chains are the longest, at
+2,347 and 2,348 flops in the placed quadrant (run record *Own checks*).
 
 Supplies and power
 ------------------
 
-The macro has one supply, ``VDD``, and one ground, ``VSS``. Its grid ends in an M8 and M9 mesh
-of 1.96 um straps, and it is fed from the chip's power bumps straight above it. Each rail's bumps
-are on a 50 um pitch with 16 um pads, and the IR-drop analysis feeds the mesh at the points of
-the M9 straps under each pad, as a bump does. The chip must not route signals on M8 or M9 over
-the macro.
+The macro has one supply, ``VDD``, and one ground, ``VSS``. Its grid ends in a mesh of 1.96 um
+straps: M8 runs horizontally with ``VDD`` and ``VSS`` in turn every 4.2 um, and M9 runs
+vertically and carries the supply pins, 37 ``VDD`` and 36 ``VSS`` straps over the full height.
+The mesh is fed from the chip's power bumps straight above it.
 
-The M9 straps follow the bump map of the specification: VDD bumps at (18.75 + 50i, 10 + 50j) um
-and VSS bumps at (43.75 + 50i, 35 + 50j) um in the macro's frame, with three straps of the pad's
-rail under every pad. The offset along x puts the quadrants' middles between a VDD and a VSS
-column, which the top's drop depends on. A chip whose bump map differs must move the M9 straps
+The M9 straps follow the bump map of *Trnava-TL1 specification*, section Bump map: 16 um pads,
+``VDD`` bumps at (18.75 + 50i, 10 + 50j) um and ``VSS`` bumps at (43.75 + 50i, 35 + 50j) um in
+the macro's frame, with three straps of the pad's rail under every pad. Every copy must stand at
+this offset to the chip's bump grid. A chip whose bump map differs must move the M9 straps
 (``flow/tl1_top/pdn.tcl``), build the top again and generate the feed points again with
 ``scripts/bump_sources.py`` before the top's IR drop is signed off.
 
@@ -221,28 +308,43 @@ column, which the top's drop depends on. A chip whose bump map differs must move
    * - item
      - value
    * - static IR drop inside the macro
-     - at most 3% (0.8% in a partition, 2.2% in the top)
-   * - power density
-     - about 1.6 W/mm2 (estimate)
+     - at most 3%: 2.2% in the top and 0.8% in each partition
    * - power of one copy at full load
      - about 170 mW (estimate), of which 86 mW in SRAMs
    * - idle standard-cell power
      - at most 15% of full load, with ``CTRL.GATE_EN`` set
 
-The drop of the package and bumps is outside the macro's 3%.
+The drop of the package and bumps is outside the macro's 3%. The IR-drop figures are taken with
+2.5 mW for each ``fakeram_256x64`` and 0.8 mW for each ``fakeram7_64x28`` added to the SRAMs'
+own Liberty power, so they rest on more SRAM current than the specification's figures, and the
+real drop can only be lower.
 
-The IR-drop figures are taken with 2.5 mW for each ``fakeram_256x64`` and 0.8 mW for each
-``fakeram7_64x28`` added to the SRAMs' own Liberty power, so they rest on more SRAM current than
-the specification's figures, and the real drop can only be lower.
+Routing layers and keep-outs
+----------------------------
+
+The partitions route M1 to M6 and the top routes signals up to M7. M8 and M9 hold only the
+supply mesh. The abstract obstructs M1 to M9 over the whole outline, so the chip routes no
+signal over the macro and meets every pin at the edge, on the pin's own layer.
 
 128 copies
 ----------
 
 Every copy is the same macro in R0. Together they take about 13.8 mm2 and about 22 W at full
-load (estimate). The feed points of the IR-drop analysis follow one offset between the macro and
-the chip's bump map. A copy placed at another offset to the bump map needs its IR drop checked
-again.
+load (estimate). Software sets ``CTRL.GATE_EN`` after reset so that an idle copy stops its
+partitions' clocks, and writes ``CTRL.INVALIDATE`` after rewriting a texture, since the cache is
+not coherent with the memory side.
 
-Software sets ``CTRL.GATE_EN`` after reset so that an idle copy stops its partitions' clocks.
-After rewriting a texture it writes ``CTRL.INVALIDATE``, since the cache is not coherent with
-the memory side.
+Open items
+----------
+
+- The ECO revision waits for the multiprocessor owner's approval. Until then the chip takes the
+  base revision.
+- The ECO revision's hand-off needs its whole sign-off run, whose parasitics its timing models
+  are written from.
+- In flat timing of the ECO revision, hold at SS reads -4.1 ps from ``quad_in_v[47]`` into the
+  quad-in queue.
+- The partitions' timing models carry nominal clock tree and clock-to-output arcs. The top was
+  signed off on them, and flat timing of the hierarchy covers those paths.
+- The timing models differ from flat timing at ``scan_in[5]`` and at the resets, as given above,
+  and the typical models and shift mode are not compared.
+- The power figures of a copy and of 128 copies are estimates.

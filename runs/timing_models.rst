@@ -1,0 +1,408 @@
+Timing models of the top
+========================
+
+The chip times ``tl1_top`` from its Liberty models, so each model must read no kinder than the
+layout at any port. We compared the slow and fast models of both revisions with flat timing of
+the whole hierarchy, port by port, in functional mode. The first models read up to 29 ps kinder
+at an output and 19 ps kinder at an input. The top's views are now written by
+``flow/scripts/write_top_views.tcl``, and with it every interface reads within 1.2 ps of flat
+timing or harsher, except one scan input and the two resets, which the integration notes
+list.
+
+Method
+------
+
+Flat timing is loaded as ``checks/flat_timing.tcl`` loads it: the final netlists and
+parasitics of ``build/signoff/tl1_top`` (base) or ``build/signoff/tl1_top_eco.timing`` (ECO),
+with those of ``build/signoff/tl1_addr_tag`` and ``build/signoff/tl1_quadrant``, and
+``constraints/tl1_top.func.sdc`` or ``constraints/tl1_top_eco.func.sdc``. Each port's worst
+setup and hold slack is read from its slack property, one session per revision and corner.
+
+The model is the only cell of a wrapper with the same ports. The wrapper keeps the functional
+constraints: periods, uncertainty, ``scan_en`` held low, a ``BUFx4`` on every input, 10 fF on
+every output, the 5% derate, the reset and crossing exceptions, and the budgets of each
+revision. The derate is taken off the model's own arcs, which must carry it themselves. Flat
+timing counts the budgets from the register nearest the mean clock arrival of the whole
+hierarchy, so the wrapper adds that register's arrival to every port delay: the late one to
+input maxima and output minima, the early one to input minima and output maxima.
+
+.. list-table:: Reference arrivals in flat timing, after the ``clk`` or ``pclk`` edge (ps)
+   :header-rows: 1
+
+   * - revision, corner
+     - ``clk`` early / late
+     - ``pclk`` early / late
+   * - base, SS
+     - 424.3 / 503.8
+     - 85.0 / 104.0
+   * - base, FF
+     - 247.4 / 294.2
+     - 44.7 / 53.8
+   * - ECO, SS
+     - 421.5 / 506.7
+     - 85.0 / 104.0
+   * - ECO, FF
+     - 247.5 / 294.1
+     - 44.7 / 53.8
+
+The ECO models were written from a rebuilt ECO layout. Its DEF, written from the rebuilt
+database, has the same sha256 (``279f3b0b...``) as the DEF that the ECO sign-off read.
+
+Cause
+-----
+
+The model writer derates the port checks, but it writes the clock tree and clock-to-output arcs
+at nominal delay. In the base top's slow session, ``quad_in_ready`` leaves 687.4 ps after the
+``clk`` edge with no load, and the model's late arc gives 655.6 ps, 4.6% less. With a late
+derate of 1.2 set before writing, the setup check of ``quad_in_valid`` moved from 55.5 to
+120.7 ps and the delay tables of ``quad_in_ready`` did not change. The clock tree arcs are
+nominal too. Every output therefore came out kinder than flat timing, by 18.4 ps at
+``quad_in_ready`` and 29.3 ps at ``scan_out[0]`` in setup at SS, although flat timing takes a
+reconvergence credit there that the model cannot (see below).
+
+The models were also timed on the flow's own extraction, while flat timing reads sign-off's.
+The input checks came out up to 13.3 ps kinder in hold at FF (``fill_data[935]``) and 19.0 ps
+at SS. The derate step leaves the checks as they are, so the sign-off parasitics alone bring
+every input but ``scan_in[5]`` and the resets within 1.2 ps of flat timing.
+
+Fix
+---
+
+``flow/handoff.mk`` now writes the top's views with ``flow/scripts/write_top_views.tcl``, one
+corner a session as before.
+
+- Each session reads the parasitics of its corner from the level's sign-off output
+  (``parasitics/SS.spef``, ``TT.spef`` or ``FF.spef``), and these files become inputs of the
+  views.
+- After writing the model, the script scales the ``cell_rise`` and ``cell_fall`` tables of the
+  clock tree and clock-to-output arcs by the derate of the views' constraints: 1.05 in the late
+  groups, and 0.95 in the early ones (those with an ``sdf_cond``, and
+  ``min_clock_tree_path``). The constraints derate cells and wires alike, so one factor per
+  arc is exact. The script stops if the constraints carry a derate that it cannot fold in.
+
+The partitions' views are still written by ``flow/scripts/write_views.tcl`` and carry the same
+nominal delay arcs. The top was built and signed off on them. Flat timing of the hierarchy is
+what covers those paths (base: setup +8.8 ps, hold +9.9 ps).
+
+The views in ``build/tl1_top/handoff_views`` and ``build/tl1_top_eco/views`` were written by the
+earlier rule. The figures after the fix come from the new script run by hand on the same
+databases into a scratch folder, with the base sign-off's parasitics and, for the ECO, those of
+``build/signoff/tl1_top_eco.timing``, since the ECO's whole sign-off output does not exist yet.
+
+Results
+-------
+
+Worst slack of each interface in ps, flat timing against the model before and after the fix.
+Setup is at SS and hold at FF. The last column is the most that one port of the interface
+reads kinder in the model after the fix, over both checks (negative: harsher at every port).
+
+.. list-table:: Base revision
+   :header-rows: 1
+
+   * - interface
+     - setup flat
+     - model before
+     - after
+     - hold flat
+     - model before
+     - after
+     - kinder at a port
+   * - quad in, inputs
+     - 21.0
+     - 13.2
+     - 21.1
+     - 20.8
+     - 23.9
+     - 20.6
+     - 0.2
+   * - ``quad_in_ready``
+     - 273.9
+     - 292.3
+     - 260.2
+     - 27.7
+     - 36.9
+     - 20.5
+     - -7.2
+   * - ``texel_out_ready``
+     - 10.9
+     - 0.4
+     - 11.0
+     - 21.2
+     - 27.3
+     - 21.1
+     - 0.2
+   * - texels out, outputs
+     - 176.2
+     - 173.7
+     - 139.0
+     - 17.8
+     - 10.3
+     - -0.2
+     - -17.8
+   * - ``line_req_ready``
+     - 156.4
+     - 149.3
+     - 156.6
+     - 42.4
+     - 48.2
+     - 42.2
+     - 0.2
+   * - line request, outputs
+     - 178.6
+     - 193.7
+     - 154.9
+     - 33.4
+     - 32.5
+     - 19.6
+     - -13.8
+   * - fill, inputs
+     - 105.9
+     - 94.4
+     - 106.1
+     - 23.6
+     - 32.5
+     - 23.5
+     - 0.2
+   * - ``fill_ready``
+     - 164.8
+     - 174.4
+     - 141.5
+     - 75.4
+     - 80.5
+     - 61.6
+     - -13.9
+   * - APB, inputs
+     - 4,840.9
+     - 4,834.0
+     - 4,840.7
+     - 20.5
+     - 18.7
+     - 19.3
+     - 1.0
+   * - APB, outputs
+     - 5,302.6
+     - 5,297.1
+     - 5,288.3
+     - 28.7
+     - 32.9
+     - 27.4
+     - 0.9
+   * - scan, ``clk`` inputs
+     - 93.0
+     - 89.4
+     - 88.5
+     - 29.0
+     - 33.4
+     - 28.8
+     - 5.6 (``scan_in[5]``)
+   * - scan, ``clk`` outputs
+     - 8.8
+     - 36.4
+     - -11.8
+     - 17.2
+     - 24.3
+     - 10.1
+     - -7.2
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - 9,432.9
+     - 9,421.4
+     - 9,413.2
+     - 16.8
+     - 15.3
+     - 15.9
+     - 0.8
+
+.. list-table:: ECO revision
+   :header-rows: 1
+
+   * - interface
+     - setup flat
+     - model before
+     - after
+     - hold flat
+     - model before
+     - after
+     - kinder at a port
+   * - quad in, inputs
+     - 36.3
+     - 28.7
+     - 36.4
+     - 0.2
+     - 4.5
+     - 1.0
+     - 1.2
+   * - ``quad_in_ready``
+     - 122.8
+     - 143.6
+     - 109.0
+     - 48.1
+     - 58.0
+     - 40.7
+     - -7.3
+   * - ``texel_out_ready``
+     - 8.2
+     - 1.2
+     - 8.3
+     - 13.9
+     - 20.1
+     - 13.8
+     - 0.1
+   * - texels out, outputs
+     - 41.5
+     - 49.3
+     - 11.0
+     - 24.8
+     - 10.4
+     - -0.1
+     - -22.1
+   * - ``line_req_ready``
+     - 153.5
+     - 146.4
+     - 153.7
+     - 42.5
+     - 48.3
+     - 42.4
+     - 0.2
+   * - line request, outputs
+     - 175.8
+     - 190.8
+     - 152.0
+     - 33.5
+     - 32.6
+     - 19.6
+     - -13.8
+   * - fill, inputs
+     - 103.0
+     - 91.5
+     - 103.2
+     - 23.7
+     - 32.6
+     - 23.6
+     - 0.2
+   * - ``fill_ready``
+     - 162.0
+     - 171.6
+     - 138.7
+     - 75.5
+     - 80.6
+     - 61.7
+     - -13.9
+   * - APB, inputs
+     - 4,840.9
+     - 4,834.1
+     - 4,840.7
+     - 20.4
+     - 18.6
+     - 19.3
+     - 1.0
+   * - APB, outputs
+     - 5,302.8
+     - 5,296.9
+     - 5,288.1
+     - 28.7
+     - 33.0
+     - 27.6
+     - 0.9
+   * - scan, ``clk`` inputs
+     - 90.1
+     - 86.6
+     - 85.6
+     - 29.1
+     - 33.4
+     - 28.9
+     - 5.6 (``scan_in[5]``)
+   * - scan, ``clk`` outputs
+     - 6.1
+     - 33.5
+     - -14.5
+     - 17.1
+     - 24.1
+     - 10.0
+     - -7.2
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - 9,433.0
+     - 9,421.5
+     - 9,413.4
+     - 17.0
+     - 15.6
+     - 16.1
+     - 0.8
+
+Setup at FF and hold at SS were read in the same sessions and agree: after the fix the model is
+at most 1.2 ps kinder at any port but ``scan_in[5]`` (6.7 ps in hold at SS) and the two
+resets.
+
+What remains
+------------
+
+- Outputs read harsher in the model by the reconvergence credit that flat timing takes between
+  its reference register and the launching register, which share the top's clock tree. The
+  difference matches the credit of the worst flat path to within 0.8 ps. At SS, the model
+  reads 37.2, 23.7 and 13.7 ps harsher than these base paths:
+
+  ::
+
+      Endpoint: texel_out_data[129] (output port clocked by clk)
+        36.53 1430.87   clock reconvergence pessimism
+      Endpoint: line_req_valid (output port clocked by clk)
+        22.94 1417.28   clock reconvergence pessimism
+      Endpoint: quad_in_ready (output port clocked by clk)
+        13.06 1407.40   clock reconvergence pessimism
+
+  The chip's registers share no tree with the macro's inside, so the model is the fair
+  reading here.
+- ``scan_in[5]`` runs into a quadrant's chain. The top's model holds the quadrant's own model,
+  and flat timing the quadrant's netlist, where hold reads 5.6 ps (FF) and 6.7 ps (SS) worse.
+  The worst ``scan_in`` hold of the interface agrees within 0.3 ps.
+- ``rst_n`` and ``presetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency``. The
+  model folds the clock latency into their setup checks, so the same bound on the model reads
+  up to 73.9 ps kinder (``presetn`` at SS). Flat timing gives them 924.2 ps.
+- The model writer warns that it leaves out exceptions given with ``-through`` or ``-to``. In
+  the views' constraints these are the ``clk`` and ``pclk`` crossings, which stay inside the
+  macro, and the flow's 5 ns bound from ``scan_en`` into ``pclk``, which sign-off does not use.
+  The multicycle on ``scan_en`` is not in the model either: its setup check reads 1,446 ps at
+  SS, which only shift mode's 10 ns period meets.
+
+Pins by edge
+------------
+
+``scripts/lef_pin_edges.py --order`` reads each abstract. The two differ in quad in alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - base LEF
+     - ECO LEF
+   * - quad in (187 pins)
+     - west, y 320.076 to 343.980 um, M4 and M6
+     - north, x 5.100 to 39.900 um, M5 and M7
+   * - texels out (1,038)
+     - east, y 16.476 to 342.928 um, M4 and M6
+     - same
+   * - line request (44)
+     - south, x 3.084 to 35.244 um, M5
+     - same
+   * - fill (1,035)
+     - south, x 47.100 to 244.496 um, M5 and M7
+     - same
+   * - APB (81), scan (29), clocks and resets (4)
+     - west, y 304.428 to 319.952 um, M4 and M6
+     - same
+   * - ``VDD`` and ``VSS``
+     - 37 and 36 M9 straps, 1.96 um
+     - same
+
+Both abstracts obstruct M1 to M9 over the whole outline.
+
+Not checked
+-----------
+
+- The typical models and shift mode were not compared.
+- No make target repeats this comparison. The wrapper, the per-port sessions and the tables
+  were run by hand.
+- The hand-off folders hold models from the earlier rule until ``make handoff`` writes them
+  again, which for the ECO needs its whole sign-off output.
+- In the same sessions, flat timing of the ECO reads hold -4.1 ps at SS from ``quad_in_v[47]``
+  into the quad-in queue, as the own flat timing check of the ECO does. This is a finding on
+  the layout, not on the models.

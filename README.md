@@ -68,23 +68,28 @@ on the outputs of those three runs.
 
 ## Building and testing
 
-The CI test command is `make test`. It runs, for every level, `signoff run --only
-lock,design,bench,coverage,mutants` (the testbench on RTL, coverage and the drawn mutants),
-synthesis of every level, the quadrant through placement with its placed netlist proved equal
-to the RTL, the project's own checks, and `signoff run --early` at every level. On a clean clone
-of commit 473a2d1 it took 26 minutes on 15 cores shared with a sign-off run (18 minutes alone at
-commit 593f8e3).
+The CI test command is `make test`. It runs, for every level side by side, `signoff run --only
+lock,design,bench,coverage,mutants` (the testbench on RTL, coverage and the drawn mutants), and
+beside them synthesis of every level, the quadrant through placement with its placed netlist
+proved equal to the RTL, the project's own checks, and `signoff run --early` at every level.
 
 Other targets:
 
 - `make model`: the Murphi models of the miss handling (needs the rumur package).
 - `make synth`, `make place-LEVEL`, `make equiv`, `make early`.
-- `make signoff`: every level through sign-off, partitions first, then the ECO revision.
+- `make signoff`: every level built to GDS and signed off, the two partitions side by side and
+  then the base top and the ECO revision side by side (`SIGNOFF_JOBS` each, 7 by default), and
+  the own layout checks of both revisions. `make release` does the same with the release bars
+  and then builds the hand-off views.
+- `make handoff`: GDS, abstract, timing models at three corners, netlists, SPEF and SDC of
+  each level and revision, from its sign-off run, in `build/handoff/REVISION/LEVEL` with a
+  manifest (integration notes, section Hand-off views).
 - `make final-tl1_top_eco`: the ECO revision's layout, made by `eco/tl1_top_eco.tcl` on a copy of
   the routed base top, and `make signoff-tl1_top_eco` its sign-off.
-- `make own-checks-layout`: flat timing, skew across the hierarchy, channels, utilization,
-  idle power, and the scan shift of the address/tag partition and of the whole hierarchy, on
-  the outputs of the three sign-off runs.
+- `make own-checks-layout REVISION=base` or `REVISION=eco`: flat timing, skew across the
+  hierarchy, channels, utilization, idle power, the scan shift of the address/tag partition and
+  of the whole hierarchy, and for the ECO revision its port budgets, on the outputs of the
+  sign-off runs.
 
 The project needs the installed sign-off command `signoff`, the OpenROAD flow scripts with the
 ASAP7 platform (`FLOW_HOME`), Verilator and Python 3. Synthesis, layout, simulation and
