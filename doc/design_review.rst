@@ -16,6 +16,10 @@ on the RTL and on the final netlists, in the whole sign-off runs of run record *
 top's power grid and third sign-off* (partitions at commit 0c8ea5d, top at commit 473a2d1).
 Layout figures come from the run records named in the table.
 
+A fault named in the table is a patch that takes the fix out of the RTL in the plainest way.
+Each one is listed in the top's sign-off configuration, and the sign-off command's faults check
+requires the bench to fail on it.
+
 A later change to the architecture is reviewed in the same way and added here.
 
 .. list-table::
@@ -39,6 +43,8 @@ A later change to the architecture is reviewed in the same way and added here.
        by at least that latency.
      - Model run ``mut_d`` deadlocks without the rule, and ``pipeline_nq2`` and ``pipeline_nq3``
        pass with it. Bench runs ``misses`` (magnified stream) and ``miss_cases`` (TL1-MISS-d) pass.
+       With fault ``r1_credits`` (no credits reserved) every run but ``reset_apb`` fails on the
+       banks' full-queue assertion.
    * - R2
      - 64-bit texels with pixels at u = 1 and u = 5 put two words into banks 1 and 2. Line A's
        request reaches bank 1 a cycle before line B's. A is served, the status shows nothing
@@ -49,9 +55,11 @@ A later change to the architecture is reviewed in the same way and added here.
        only when the marker has had two edges to reach the banks and no quadrant reports an
        unserved entry of the quad, and then collects it lane by lane.
      - Model runs ``mut_e1`` and ``mut_e2`` fail without the rule. Bench run ``miss_cases``
-       (TL1-MISS-e) passes. Bench run ``layout`` (two and four words in one data bank) returns
-       every texel correctly at the conflict cost that the interface specification states (run
-       record Conflict throughput).
+       (TL1-MISS-e) passes. Every bench run fails with fault ``r2_done_marker`` (no done
+       marker) on an output with no quad in flight, and with fault ``r2_unserved`` (clear flags
+       ignored) on the first texel. Bench run ``layout`` (two and four words in one data bank)
+       returns every texel correctly at the conflict cost that the interface specification
+       states (run record Conflict throughput).
    * - R3
      - A 64-bit texture of pitch 64 with pixels at (0, 0), (8, 8), (16, 16) and (24, 24) puts
        four lines into one set. The first two lines take both ways, busy-stamped with the
@@ -73,7 +81,9 @@ A later change to the architecture is reviewed in the same way and added here.
        initialization and an invalidate. The counters and the core side of the APB handshake
        are on the ungated branch.
      - Bench run ``gating`` (counter read, invalidate and core reset with the clocks gated)
-       passes.
+       passes. It fails with fault ``r4_gate_hold`` (gates not held open), and so do ``resets``
+       and ``apb``. With fault ``r4_counters_gated`` (counters on the gated branch) its counter
+       read gets no ``apb_pready``.
    * - R5
      - A miss for line A takes slot 0x002, then ``rst_n`` pulses. After the tag clear, line B's
        miss takes slot 0x002 again. A's old fill arrives, finds the slot pending and is
@@ -84,7 +94,9 @@ A later change to the architecture is reviewed in the same way and added here.
        flagged.
      - Model run ``messages_r5`` shows the case when the rule is broken, and ``messages`` passes
        with it. Bench runs ``resets`` (core reset with misses outstanding), ``apb`` (stale fills)
-       and ``miss_cases`` (TL1-MISS-stale) pass.
+       and ``miss_cases`` (TL1-MISS-stale) pass. With fault ``r5_stale_fill`` (stale fills
+       written) ``apb`` fails on the ``STALE_FILLS`` count and ``miss_cases`` on
+       ``STATUS.STALE_FILL``.
    * - R6
      - 32 queue entries of 96 bits and 1,024 output flops are 4,096 scan flops (1,493 um2), and
        a 32-source gather of 1,024 bits is about 15,360 cells (2,354 um2). With 5,617 um2 of
@@ -185,7 +197,9 @@ no bench run gets a bank to hold one, because the reader of the old line would h
 ready and unserved for eight cycles after it is queued. In the runs a ready entry waits three
 cycles at most (run record *Coverage*). With the victim bar, the fill port's wait for empty
 buffers or the arrival compare taken out, every bench run still passes, so these three rules
-rest on the model runs alone.
+rest on the model runs alone. Their faults (``s2_victim_bar``, ``s3_fill_wait`` and
+``s3_arrival``) are kept beside the others but are not listed in the sign-off configuration,
+since the bench passes on them.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +219,10 @@ rest on the model runs alone.
        slot (*Trnava-TL1 partitions and their boundaries*, Bank rules).
      - Bench run ``miss_cases``, phase TL1-MISS-a with a pick beside a waiting entry. A is
        present and B pending in the other way, a reader of A and a miss on C go back to back,
-       and B's fill is released 0 to 6 cycles later. With the grant blind to the wait flag the
-       run fails on a texel of C. The two-pass TL1-MISS-a never reaches this state. Model run
-       ``mut_a`` fails without the rule, and ``pipeline_nq2`` passes with it.
+       and B's fill is released 0 to 6 cycles later. With the grant blind to the wait flag
+       (fault ``s1_grant_wait``) the run fails on a texel of C. The two-pass TL1-MISS-a never
+       reaches this state. Model run ``mut_a`` fails without the rule, and ``pipeline_nq2``
+       passes with it.
    * - S2
      - Line B's fill into slot s is accepted while one bank still holds B's word behind a
        reader of the old line. Slot s is chosen again for line C, and the held word of B wakes
@@ -217,7 +232,8 @@ rest on the model runs alone.
        (``fill_drained``).
      - Model runs ``mut_b`` and ``mut_b_nq3`` fail without the rule, and ``pipeline_nq3`` passes
        with it. Bench run ``miss_cases`` (TL1-MISS-b, two and three quads) passes, but it also
-       passes without the bar, since no run holds a fill word.
+       passes without the bar. The case needs a held fill word, and no bench case has made one
+       with or without the bar (see S3).
    * - S3
      - A fill clears its miss entry, and a request sent after the clear carries no wait flag.
        If the bank still held the new word, or an earlier fill's word, the request would read
@@ -228,8 +244,12 @@ rest on the model runs alone.
        held slot waits.
      - Model runs ``mut_c1``, ``mut_c2`` and ``mut_c3`` each fail without their rule. Bench runs
        ``miss_cases`` (TL1-MISS-c1 to -c3) and ``misses`` pass, and they also pass with the fill
-       port issuing before the buffers are empty or without the arrival compare, for the reason
-       given above.
+       port issuing before the buffers are empty or without the arrival compare. In the design
+       as built no input holds a fill word at the default ``QUEUE_DEPTH`` of 8. The reader of
+       the old line would have to be passed over by the pick for nine cycles, while the seven
+       older entries of its queue and one fill write can defer it for eight at most (run record
+       *Mutants*, Held fill words). No bench case has made a held word with either rule taken
+       out.
    * - S4
      - Invalidate-all waits for an empty pipeline while quads are still accepted. Under a
        stream that never ends the clear never starts and ``STATUS.INV_BUSY`` stays set.
@@ -240,8 +260,9 @@ rest on the model runs alone.
      - Bench run ``invalidate``, phase with an endless hit stream. ``quad_in_valid`` stays high
        until ``quad_in_ready`` falls, which must happen within the bound and last longer than
        the tag clear. Quads before the fall return the old image and quads after the clear the
-       new one. It fails with the command taken out of the quad block, and with a block that
-       waits for the pipeline to empty, which passes the two rounds with a finite stream.
+       new one. It fails with the command taken out of the quad block (fault
+       ``s4_quad_block``, already in the first round), and with a block that waits for the
+       pipeline to empty, which passes the two rounds with a finite stream.
    * - S5
      - A core reset of a few ``clk`` cycles can fall between two ``pclk`` edges. The core's side
        of a counter read is cleared, the APB domain never sees the reset, and the read waits
@@ -252,4 +273,7 @@ rest on the model runs alone.
        ``apb_pslverr``.
      - Bench run ``reset_apb``, second sweep. A core reset of exactly 40 ns falls 0 to 13
        ``pclk`` cycles into a ``QUADS`` read, with the ``pclk`` phase moved at every step, after
-       a first sweep with 50 ns. With a 6 ns reset the read gets no ``apb_pready``.
+       a first sweep with 50 ns. With a 6 ns reset the read gets no ``apb_pready``. The first
+       sweep already fails with fault ``s5_reset_sync`` (``rst_n`` not synchronized into
+       ``pclk``), which also fails ``apb``, and with fault ``s5_read_error`` (a waiting read not
+       ended with ``apb_pslverr``).

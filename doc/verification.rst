@@ -163,9 +163,12 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
        and then, which the conflict pick must not serve with one read. Then a miss followed by
        eight hits on other data banks, alternating between two lines whose slots differ in one
        bit (each of bits 0, 1, 6, 7 and 8), with fill delays of 0 to 12 cycles in each quarter
-       of the data banks, so that the fill write meets every queue entry. Last, held fills
+       of the data banks, so that the fill write meets every queue entry. Then held fills
        wake entries 7 and one other of a queue beside younger arrivals, over seven positions
        and 19 release times, so that ready entries stand out of their numbering's age order.
+       Last, three readers of one missing line take entries 7, 1 and 0 of a queue in that order,
+       each entry freed for it by a held or delayed fill, and the line's fill wakes them
+       together, so that the pick must find one oldest among them.
      - R1, R9, S3
    * - stalls
      - ``+test=stalls``
@@ -240,8 +243,9 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
      - R10, everything above in mixed order
 
 No run makes a data bank hold a fill word past the cycle after its accept (run record
-*Coverage*). The recipes of TL1-MISS-b and -c1 to -c3 therefore pass with or without the rules
-of S2 and S3, which only the model runs show to be needed.
+*Coverage*), and at the default ``QUEUE_DEPTH`` no input can (run record *Mutants*, Held fill
+words). The recipes of TL1-MISS-b and -c1 to -c3 therefore pass with or without the rules of S2
+and S3, which only the model runs show to be needed.
 
 Figures
 ~~~~~~~
@@ -254,10 +258,12 @@ cycles, ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` around the idle wind
 Results
 -------
 
-On the working tree of commit f5bd3f3 all twelve runs pass, in the sign-off command's bench
-check (``signoff run --only lock,design,bench``, Verilator) and in the project's simulator.
-The runs take 9.1 s of simulation together in the bench check, ``misses`` the longest at 3.4 s.
-The ``workload`` run reaches 1.000 quads per cycle.
+On the working tree of commit 1a4fe63, with the case of three woken entries added to
+``misses``, all twelve runs pass in the sign-off command's bench check at each level
+(``signoff run --only lock,design,bench,coverage,mutants``, Verilator) and in the project's
+simulator. On a machine shared with other jobs the runs took 13.6 s of simulation together in
+the bench check, ``misses`` the longest at 5.1 s, against 9.1 s and 3.4 s at commit f5bd3f3 on a
+quieter one. The ``workload`` run reaches 1.000 quads per cycle.
 
 The conflict cases of ``layout``, and the figures that failed before the interface
 specification was corrected, are in the run record *Conflict throughput*. Coverage and the

@@ -5,9 +5,11 @@ The twelve runs of the top-level bench reach every line and every branch of the 
 exclusion for an arm that no input can reach. The figures come from the sign-off command's
 coverage check, which counts the instances of a module as one::
 
-   signoff run signoff/tl1_top.toml -j 4 --only coverage --out build/signoff/h1_cov
+   signoff run signoff/tl1_top.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/hT_tl1_top
 
-It ran on the working tree of commit f5bd3f3 and took 189 s.
+It ran on the working tree of commit 1a4fe63 with the bench case of three woken entries (run
+record *Mutants*) not yet committed, and took 705 s on a machine shared with other jobs. At
+commit f5bd3f3 the same check counted 791 lines and 340 branches, all covered, in 189 s.
 
 .. list-table::
    :header-rows: 1
@@ -17,11 +19,11 @@ It ran on the working tree of commit f5bd3f3 and took 189 s.
      - share
      - bar
    * - lines
-     - 791 of 791
+     - 803 of 803
      - 100%
      - 90%
    * - branches
-     - 340 of 340
+     - 346 of 346
      - 100%
      - 90%
 
@@ -65,10 +67,10 @@ slot's word was held. The cover property in ``tl1_bank`` (fill word held by a re
 the old line) is therefore never hit, and the ``TL1-MISS`` cases of the ``miss_cases`` run pass
 without reaching the hold they were written for.
 
-We think no input reaches the hold at these timings. A ready reader of a victim line arrives
-two cycles after its lookup, while the fill that replaces the line comes eight or more cycles
-after the miss's lookup, so the reader would have to stay ready and unserved for about seven
-cycles. Only a fill write defers a pick, and fills are at least four cycles apart. In the same
-scratch build no ready entry waited longer than three cycles in any run, although up to eight
-entries were ready at once in the ``misses`` run. The mutants that live in this logic survive
-for the same reason (see the run record *Mutants*).
+No input reaches the hold at these timings. A ready reader of a victim line arrives two cycles
+after its lookup, while the fill that replaces the line comes eight or more cycles after the
+miss's lookup, so the reader would have to stay ready and unserved for nine cycles. The pick
+defers it only to grant an older entry of its queue or in a fill-write cycle, which gives eight
+cycles at most (run record *Mutants*, Held fill words). In the same scratch build no ready
+entry waited longer than three cycles in any run, although up to eight entries were ready at
+once in the ``misses`` run. The mutants that live in this logic survive for the same reason.

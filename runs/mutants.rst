@@ -7,9 +7,11 @@ of 30 and 14 of 20. The partitions have no bench of their own and are tested thr
 bench, at ``dut.u_quadrant0`` to ``dut.u_quadrant3`` and at ``dut.u_addr_tag``. Each level ran
 with::
 
-   signoff run signoff/LEVEL.toml -j 4 --only lock,design,bench,mutants --out build/signoff/h1_mut...
+   signoff run signoff/LEVEL.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/hT_LEVEL
 
-on the working tree of commit f5bd3f3.
+one level after the other, on the working tree of commit 1a4fe63 with the bench case of three
+woken entries (Tests added) not yet committed. The machine was shared with other jobs, at a load
+of about 15.
 
 .. list-table::
    :header-rows: 1
@@ -25,27 +27,30 @@ on the working tree of commit f5bd3f3.
      - 29 of 30
      - 18 of 20
      - 1 and 3 equal
-     - 270
-     - 764
-     - 12 min 48 s
+     - 685
+     - 1,336
+     - 22 min 20 s
    * - ``tl1_quadrant``
      - 27 of 30
      - 18 of 20
      - 1 and 2 set aside (RAM pins)
-     - 252
-     - 364
-     - 6 min 8 s
+     - 685
+     - 868
+     - 14 min 33 s
    * - ``tl1_addr_tag``
      - 27 of 30
      - 18 of 20
      - 3 and 1 equal
-     - 267
-     - 453
-     - 7 min 37 s
+     - 633
+     - 924
+     - 15 min 29 s
 
 Mutants proved equal or set aside are replaced in the draw, so every level has 30 and 20 that
-count. The bench check builds the bench with Verilator in about two and a half minutes, and the
-twelve runs take 9 s of simulation.
+count. The draws and the verdicts are those of the run before, at commit f5bd3f3, at -j 4 on a
+quieter machine (bench check 252 to 270 s, whole runs 6 to 13 minutes). The checks run side by
+side within a level, so the mutants check sets the time of the whole run. The twelve runs take
+13.6 s of simulation under this load, against 9 s before, and the new case adds about 2 us to
+the 96 us that the ``misses`` run simulates.
 
 Before the tests below, the same draws gave 28 of 30 at the top, 24 of 30 in the quadrant and
 25 of 30 in the address/tag partition, with 18 of 20 in control logic at each level. The quadrant
@@ -54,17 +59,17 @@ and the address/tag partition missed the bar.
 Time for CI
 -----------
 
-The three levels take 26.6 minutes one after the other on this machine, which other jobs shared
-at the time. That is over the 20 minutes aimed for. The levels are independent, so with 12
-threads free they run side by side in about 13 minutes, the time of the top. Most of each run is
-the mutants check, which builds the mutated netlist with the bench and repeats the runs for
-every mutant.
+The three levels took 52.4 minutes one after the other at -j 3 and a load of about 15 (14.5,
+15.5 and 22.3 minutes), and 26.6 minutes at -j 4 on a quieter machine before. Both are over the
+20 minutes aimed for. The levels are independent, so with 12 threads free they run side by side
+in about 13 minutes, the time of the top. Most of each run is the mutants check, which builds
+the mutated netlist with the bench and repeats the runs for every mutant.
 
 Tests added
 -----------
 
-Each test below was seen to catch its mutants on the mutated netlist of the level before it was
-kept.
+Each test below was seen to fail with the change in its last column before it was kept, on the
+mutated netlist of the level or, for the last row, on a copy of the RTL outside the project.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +97,13 @@ kept.
    * - ``miss_cases``
      - lines A, B and C of one set in each tag bank, read so that C must replace B
      - address/tag: the LRU update stuck at 0
+   * - ``misses``
+     - three readers of one missing line queued in entries 7, 1 and 0 in that order, entry 1
+       freed by a held fill and entry 0 by a delayed one, and woken together by the line's fill,
+       in each quarter of the data banks
+     - quadrant: entry 0 kept older than entry 7 once it is refilled, which leaves the pick
+       with no oldest entry, and the run stops with three quads in flight. Quadrant 30 survives
+       it (see below).
 
 Survivors
 ---------
@@ -109,11 +121,16 @@ RTL and of the runs, not a proof.
      - reset value of ``granted_q`` bit 4 in one bank
      - it only writes read data into entry 4 during reset, and an entry's data is always
        written again by its own grant before it is collected
-   * - top, 93; quadrant, 94 and 109
-     - the fill buffer's slot and word register loads on the wrong cycles; ``fill_idle`` stuck
-       high; ``fill_held_q`` cleared after one cycle
+   * - top, 93; quadrant, 109
+     - the fill buffer's slot and word register loads on the wrong cycles; ``fill_held_q``
+       cleared after one cycle
      - each differs only when a bank holds a fill word beyond the cycle after its accept, which
-       no run reaches (see the run record *Coverage*)
+       no input can bring about (see Held fill words)
+   * - quadrant, 94
+     - ``fill_idle`` stuck high
+     - the same for the buffers. Otherwise it reports a fill drained one cycle earlier, and
+       fills offered back to back are then taken five cycles apart instead of six, still at
+       least the four cycles a fill that the interface states
    * - quadrant, 10
      - the arrival compare with the held fill word stuck at 0
      - the same: it needs a request for a slot whose fill word is held
@@ -128,9 +145,12 @@ RTL and of the runs, not a proof.
        writes, which delays a collection and changes no texel. The conflict checks time quads on
        present lines, where no fill is written.
    * - quadrant, 30
-     - age order of entries 0 and 7 set the wrong way when entry 0 is refilled
-     - it swaps the order of service of two ready entries. It stalls the queue only with a third
-       ready entry younger than 7 and older than the new 0, which the runs do not build.
+     - the next value of the age order of entries 0 and 7 inverted
+     - while both entries are valid the order bit turns over in every cycle, so the two swap
+       their order of service in every other cycle. With a third ready entry between them in
+       age, which the last ``misses`` case builds, the pick finds no oldest entry in one cycle of
+       two and serves the three a cycle later. Neither changes a texel, and the interface gives
+       no timing for quads behind a fill.
    * - address/tag, 6
      - ``miss_outstanding`` stuck at 0
      - every outstanding request has a quad in flight that waits for it, and that quad already
@@ -151,3 +171,31 @@ RTL and of the runs, not a proof.
      - a lookup of the line that the previous lookup has just allocated not counted as known
      - it can only hold such a lookup back for room in its set, a stall without a check on its
        length
+
+Held fill words
+---------------
+
+A bank holds a fill word beyond the cycle after its accept only while a ready, unserved entry
+reads the fill's slot. That entry reads the line that the fill replaces, so its lookup came
+before the miss that chose the slot, and it is queued two cycles after its lookup. With quads
+back to back and a memory side that answers in the cycle after the request, the reader is ready
+for nine cycles up to and including the one in which the fill reaches the banks. We saw this in
+a scratch build of the bench with a monitor on the bank, in TL1-MISS-a with the pick beside a
+waiting entry. A woken reader of the slot's previous line waits longer, because the victim bar
+keeps the slot until that line has drained.
+
+To keep the word, the pick must pass the reader over in each of those nine cycles. It passes it
+over only in a cycle in which a fill word is written or in which it grants an older entry of
+the same queue on another slot, and it grants each entry once. A queue of eight entries holds
+seven older entries at most. Fills are accepted at least six cycles apart, so one earlier fill
+at most is written in the nine cycles. The reader is therefore granted in the ninth cycle at the
+latest, and the word is written in the cycle after its accept.
+
+This holds for the design as built at its default ``QUEUE_DEPTH``, and with top 93 and quadrant
+10, 94 and 109.
+With ``fill_idle`` stuck high fills can be accepted five cycles apart, which still lets one
+earlier fill at most be written in the nine cycles. The count does not cover a design with the
+victim bar or the fill port's wait taken out, which changes when slots are chosen and fills are
+written. On such copies no bench run has failed either (review findings S2 and S3 in
+*Trnava-TL1 design review*). At a ``QUEUE_DEPTH`` of 9 or more the count no longer rules out a
+held word.

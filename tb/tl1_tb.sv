@@ -682,6 +682,8 @@ module tl1_tb;
     fill_against_arrivals();
     progress("misses: woken entries beside arrivals");
     wake_beside_arrivals();
+    progress("misses: three entries woken on one slot against their numbering");
+    wake_three_out_of_order();
   endtask
 
   // A tile quad reads all sixteen words of one line
@@ -793,6 +795,63 @@ module tl1_tb;
         wait_idle(4);
       end
     end
+    check_counters();
+  endtask
+
+  // Entries 7, 1 and 0 of each queue wait on line L and arrived in that order, so that the age order runs against
+  // the entry numbers on both sides of entry 7. Before that, entry 1 holds a miss on line Z, whose fill is held, and
+  // entry 0 a miss on line M, whose fill comes late. Z's fill frees entry 1 alone for the second reader of L, and M's
+  // fill frees entry 0 for the third. L's fill then wakes the three together.
+  task automatic wake_three_out_of_order();
+    localparam int M_DELAY = 100;
+    line_t line_z;
+    line_t line_l;
+    logic [8:0] slot;
+    logic seen;
+    int returned;
+    line_z = same_set_line(56, 0);
+    line_l = same_set_line(64, 0);
+    feed_gap_percent = 0;
+    out_ready_percent = 100;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      int dx;
+      int dy;
+      dx = 2 * (quarter % 2);
+      dy = 2 * (quarter / 2);
+      invalidate_all();
+      set_memory(1'b1, 0, 0, 100);
+      push(pixel_at(40 + dx, dy));
+      wait_idle();
+
+      // a hit that leaves entry 0, and Z into entry 1
+      hold_fills(0, line_z);
+      hold_fills(1, line_l);
+      returned = quads_returned;
+      push(pixel_at(40 + dx, dy));
+      push(pixel_at(56 + dx, dy));
+      wait_request(line_z, 200, slot, seen);
+      if (!seen) fail("three woken entries: no request for line Z");
+      while (quads_returned < returned + 1) @(negedge clk);
+
+      // M into entry 0, hits into 2 to 6, L into 7, and a second reader of L waiting for room
+      set_memory(1'b0, M_DELAY, M_DELAY, 100);
+      push(pixel_at(48 + dx, dy));
+      for (int position = 0; position < 5; position++) push(pixel_at(40 + dx, dy));
+      push(pixel_at(64 + dx, dy));
+      push(pixel_at(64 + dx, dy));
+      wait_request(line_l, 200, slot, seen);
+      if (!seen) fail("three woken entries: no request for line L");
+
+      // Z frees entry 1, M then frees 0 for the third reader
+      repeat (10) @(negedge clk);
+      hold_line_on[0] = 1'b0;
+      while (quads_returned < returned + 8) @(negedge clk);
+      push(pixel_at(64 + dx, dy));
+      repeat (20) @(negedge clk);
+      hold_line_on[1] = 1'b0;
+      wait_idle(4);
+    end
+    set_memory(1'b1, 0, 0, 100);
     check_counters();
   endtask
 
