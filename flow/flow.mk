@@ -26,8 +26,10 @@ flow_views = $(PROJECT_DIR)/build/$1/views
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 # The stock flow would rebuild the netlist from RTL. The -o options mark its synthesis outputs
-# as current, and the rules below refresh them and drop the database built from them.
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# as current, and the rules below refresh them and drop the database built from them. The flow
+# runs serially even under a parallel make, because goals such as do-klayout_tech do-klayout
+# do-gds-merged on one command line depend on each other without saying so.
+flow_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_MK_DIR)/$1/config.mk \
 	WORK_HOME=$(call flow_work,$1) \
 	OPENROAD_EXE=$(PNR_TOOL) \
