@@ -12,12 +12,17 @@ ECO_BASE = $(call flow_results,tl1_top)
 # corner the router found more nets than tracks.
 ECO_QUAD_IN_SPAN = 5 40
 
+# Every quad-in input keeps 10 ps of hold at both corners, for flat timing's earlier port
+# reference (6.5 ps at SS) and the difference between the repair's extraction and sign-off's.
+ECO_QUAD_IN_HOLD_MARGIN = 10
+
 eco_make = $(subst WORK_HOME=$(call flow_work,tl1_top),WORK_HOME=$(ECO_WORK),$(call flow_make,tl1_top)) \
 	FLOW_SDC_SOURCE=$(PROJECT_DIR)/constraints/tl1_top_eco.flow.sdc \
 	ASAP7_USE_VT='RVT LVT SLVT' \
 	ECO_FLOW_SCRIPTS=$(FLOW_MK_DIR)/scripts \
 	ECO_REPAIR_TCL=$(PROJECT_DIR)/tools/eco_repair.tcl \
-	ECO_QUAD_IN_SPAN='$(ECO_QUAD_IN_SPAN)'
+	ECO_QUAD_IN_SPAN='$(ECO_QUAD_IN_SPAN)' \
+	ECO_QUAD_IN_HOLD_MARGIN=$(ECO_QUAD_IN_HOLD_MARGIN)
 
 $(ECO_RESULTS)/6_final.inputs: STAGE_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc \
 	$(PROJECT_DIR)/eco/eco.mk $(PROJECT_DIR)/eco/tl1_top_eco.tcl $(PROJECT_DIR)/tools/eco_repair.tcl \
@@ -53,13 +58,14 @@ $(ECO_FINAL)/tl1_top.def $(ECO_FINAL)/tl1_top.gds &: $(ECO_FINAL).inputs
 $(patsubst $(PROJECT_DIR)/%,%,$(addprefix $(ECO_FINAL)/tl1_top,.def .gds)): %: $(PROJECT_DIR)/% ;
 
 # SIGN-OFF
-# The revision has its own configuration, run after the base top's.
-signoff: signoff-tl1_top_eco
-signoff-tl1_top_eco: | signoff-tl1_top
+# The revision has its own configuration, run side by side with the base top's. Give
+# ECO_SIGNOFF_FLAGS=--record to write its figures where runs/signoff.csv has none yet.
+ECO_SIGNOFF_FLAGS ?=
+signoff-tl1_top_eco: | signoff-tl1_quadrant signoff-tl1_addr_tag
 signoff-tl1_top_eco: build/tl1_top/synth/tl1_top.v build/tl1_top/final/tl1_top.def \
 	build/tl1_top_eco/final/tl1_top.def build/tl1_top_eco/final/tl1_top.gds \
 	$(foreach level,tl1_quadrant tl1_addr_tag,$(addprefix build/$(level)/views/$(level),.lef .gds _slow.lib _typical.lib _fast.lib))
-	signoff run signoff/tl1_top_eco.toml -j 4
+	signoff run signoff/tl1_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_FLAGS) --out build/signoff/tl1_top_eco
 
 # PICTURE
 .PHONY: image-tl1_top_eco

@@ -303,6 +303,115 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 
+# HOLD MARGIN ON QUAD IN
+# Flat timing of the whole hierarchy counts the port budgets from the mean clock arrival of all
+# its registers, which at SS is 6.5 ps before that of the top's own port registers that the
+# repair sees. A quad-in hold that the repair leaves at 1 ps then fails there, so every quad-in
+# input is given a margin at both corners. On each path under it, the hold buffer that this
+# revision added takes the next longer delay cell of its family, which adds no cell, and only
+# the nets of the swapped and legalized cells are routed again.
+proc quad_in_hold_round { margin } {
+  set swapped {}
+  foreach port [get_ports quad_in_*] {
+    if { [get_property $port direction] ne "input" } {
+      continue
+    }
+    set paths {}
+    foreach corner [sta::corners] {
+      lappend paths {*}[find_timing_paths -from $port -path_delay min -corner $corner -group_path_count 4 \
+        -slack_max $margin]
+    }
+    foreach path_end $paths {
+      set inst [lengthen_hold_buffer $path_end $swapped]
+      if { $inst ne "NULL" } {
+        lappend swapped $inst
+        break
+      }
+    }
+  }
+  return $swapped
+}
+
+proc lengthen_hold_buffer { path_end swapped } {
+  set added {}
+  set kept {}
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell eq "" } {
+      continue
+    }
+    set inst [$::block findInst [get_full_name $cell]]
+    if { $inst eq "NULL" || [$inst isDoNotTouch] || [lsearch -exact $swapped $inst] >= 0
+         || ![regexp {^HB[123]xp67_} [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [dict exists $::start_names [$inst getName]] } {
+      lappend kept $inst
+    } else {
+      lappend added $inst
+    }
+  }
+
+  # A hold buffer of the base layout is lengthened only where the path has no added one. It is
+  # then free to move, since its longer cell may not fit where it stood.
+  set inst [lindex [concat $added $kept] 0]
+  if { $inst eq "" } {
+    return NULL
+  }
+  regexp {^HB([123])xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavour
+  $inst swapMaster [[ord::get_db] findMaster HB[expr { $size + 1 }]xp67_ASAP7_75t_$flavour]
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+  return $inst
+}
+
+set quad_in_margin $::env(ECO_QUAD_IN_HOLD_MARGIN)
+for { set round 1 } { $round <= 3 } { incr round } {
+  global_route -start_incremental
+  set swapped [quad_in_hold_round $quad_in_margin]
+  puts "ECO: quad-in hold round $round, [llength $swapped] hold buffers lengthened"
+  if { $swapped == {} } {
+    global_route -end_incremental
+    break
+  }
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      dict set before [$inst getName] [$inst getLocation]
+    }
+  }
+  detailed_placement
+  set touched $swapped
+  dict for { name location } $before {
+    set inst [$block findInst $name]
+    if { [$inst getLocation] ne $location } {
+      lappend touched $inst
+    }
+  }
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
+report_worst_slack -max
+report_worst_slack -min
+
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $locked_here [$inst getName]] } {
     $inst setPlacementStatus PLACED
