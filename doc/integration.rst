@@ -10,8 +10,9 @@ The ports and their behaviour are specified in *Trnava-TL1 interface*, and the d
 Revisions
 ---------
 
-The macro comes in two revisions, and each is signed off by its own runs, which the project
-overview names (*Trnava-TL1*, section Status). The base revision is the one to integrate. The
+The macro comes in two revisions, and each is signed off by its own run of release 1.0: the
+base revision at commit 72e3de0 and the ECO revision at commit a54f11a, which adds only its
+sign-off record (run record *Release 1.0*). The views below come from those runs. The base revision is the one to integrate. The
 ECO revision follows the multiprocessor's floorplan revision and is used only once the
 multiprocessor owner approves that revision.
 

@@ -526,6 +526,30 @@ detailed router's. Area is the die.
      - not rerun
      - 0
      - 108,278
+   * - :doc:`eco_revision`
+     - 72e3de0
+     - ``tl1_top`` ECO revision, 10 ps of hold on every quad-in input
+     - -10.9 / +10.0, sign-off +5.1 / +7.7, flat timing +6.5 / +5.9
+     - 0
+     - not rerun
+     - 0
+     - 108,278
+   * - :doc:`release_1_0`
+     - 72e3de0
+     - every level, base revision, fresh clone, ``make release``
+     - quadrant +42.0 / +14.8, address/tag +18.1 / +9.9, top +5.7 / +12.7, SIGNOFF PASS at each
+     - 0
+     - 0
+     - 0
+     - 17,069, 10,147, 108,279
+   * - :doc:`release_1_0`
+     - a54f11a
+     - ``tl1_top`` ECO revision, same clone, release bars
+     - +5.1 / +7.7, flat timing +6.5 / +5.9, SIGNOFF PASS
+     - 0
+     - 0
+     - 0
+     - 108,279
 
 Pictures: ``tl1_quadrant_place.png`` and ``tl1_addr_tag_place.png`` (the placed partitions, pictures
 committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 473a2d1) and

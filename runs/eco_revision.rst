@@ -123,16 +123,94 @@ quad-in pins. Added and moved cells are 1,184, 2.9% of the base top's 41,395 rou
 under the 3% that the specification allows. The partitions are not touched, so their sign-off
 runs stand for both revisions.
 
+Hold margin on quad in
+----------------------
+
+Flat timing of the whole hierarchy on the outputs of the run above failed hold by 4.1 ps at SS,
+in both modes, on ``quad_in_v[47]`` to ``u_quad_in.g_entry[0].fields_q[111]``, which sign-off
+passed with +2.4 ps at SS and +1.1 ps at FF (run record *Own checks*, section Both revisions of
+the top). The data path and the capture clock agree within 0.1 ps. The difference is the port
+reference: the flat session counts the budgets from the mean clock arrival of all registers of
+the hierarchy (a quadrant register at 421.5 ps), sign-off from the top's own port registers
+(428.0 ps), so the input data leaves 6.5 ps earlier there. The repair had been told to leave no
+hold margin, to save cells, and 107 quad-in inputs were under 10 ps at FF in the router's
+extraction.
+
+The script now gives every quad-in input 10 ps of hold at both corners (``ECO_QUAD_IN_HOLD_MARGIN``
+in ``eco/eco.mk``). On each path under the margin the hold buffer that the revision added takes
+the next longer delay cell of its family, or, where the path has none, the base layout's hold
+buffer does and is free to move. Only the nets of the swapped and legalized cells are routed
+again. Three rounds lengthened 109, 9 and 2 hold buffers and added no cell.
+
+::
+
+    ECO: quad-in hold round 1, 109 hold buffers lengthened
+    ECO: quad-in hold round 2, 9 hold buffers lengthened
+    ECO: quad-in hold round 3, 2 hold buffers lengthened
+    ECO: 47602 cells at the start, 1054 added, 132 moved
+
+    signoff run signoff/tl1_top_eco.toml --only timing,frozen,equiv (commit 72e3de0)
+    PASS  frozen       5 of 5 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=1 setup_slack_ns=0.005063 hold_slack_ns=0.007674
+
+    make check-flat-timing REVISION=eco (on that run's outputs)
+    func SS: setup WNS 6.5 ps, TNS 0.0 ps; hold WNS 5.9 ps, TNS 0.0 ps
+      hold      5.9 ps  quad_in_v[9] -> u_quad_in.g_entry[1].fields_q[73]$_DFF_P_/D
+    func FF: setup WNS 173.5 ps, TNS 0.0 ps; hold WNS 7.2 ps, TNS 0.0 ps
+    flat timing: setup WNS 6.5 ps (func SS), hold WNS 5.9 ps (func SS), TNS 0.0 / 0.0 ps over 4 views: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - a619188
+     - 72e3de0
+   * - sign-off setup, func SS
+     - +5.2 ps
+     - +5.1 ps
+   * - sign-off hold
+     - +1.1 ps (FF)
+     - +7.7 ps
+   * - flat timing setup, func SS
+     - +6.1 ps
+     - +6.5 ps
+   * - flat timing hold, func SS
+     - -4.1 ps
+     - +5.9 ps
+   * - quad-in inputs under 10 ps of hold (router's extraction)
+     - 107
+     - 0
+   * - cells added and moved
+     - 1,054 and 130
+     - 1,054 and 132 (1,186, 2.9% of 41,395)
+
+The base top's layout was built again from its committed files for this run and gave the same
+DEF, byte for byte, as the one that was signed off at 473a2d1. The ECO database built twice from
+one commit was the same both times.
+
+Release
+-------
+
+The revision's whole sign-off ran with the release bars on a fresh clone of commit a54f11a,
+which is 72e3de0 with the revision's rows in ``runs/signoff.csv`` (run record *Release 1.0*)::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  drc          3 of 3 items passed, 5018 s
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS tl1_top-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Its own layout checks passed there too: flat timing +6.5 / +5.9 ps, skew across the hierarchy
+67.4 ps, channels 8.316 um, idle power 3.0%, every scan chain, and the ECO port budgets.
+
 What was not run
 ----------------
 
-- The whole sign-off of the revision was not run, so it is not signed off. Bench, gate-level
-  simulation, coverage, mutants, power, IR drop, DRC and LVS of the ECO layout are still to
-  come.
-- The project's layout checks were run on the output of the first partial run (run record *Own
-  checks*, section Both revisions of the top). Flat timing of the hierarchy fails hold by 4.1 ps
-  at SS, in both modes, on the path from ``quad_in_v[47]`` to
-  ``u_quad_in.g_entry[0].fields_q[111]``, which sign-off passes with +2.4 ps at SS and +1.1 ps at
-  FF. The flat session counts the port budgets from a quadrant register whose clock arrives
-  6.5 ps earlier than the top register that sign-off uses. At FF that path keeps +0.2 ps. Every
-  other check passes, the ECO port budgets included. The layout has not been repaired for this.
+- The runs of a619188 above were partial. That layout was not taken through DRC, LVS, power or
+  gate-level simulation with its own configuration, since the hold margin changed it first.
+- The comparison of the revision's timing models with flat timing (run record *Timing models of
+  the top*) was made on the layout of a619188 and has not been repeated on this one.

@@ -738,7 +738,7 @@ It also runs one more check, the ECO port budgets below. ``make own-checks-layou
 ``make own-checks-layout-eco`` run each revision in a make of its own, and ``make -j2
 own-checks-layout-base own-checks-layout-eco`` runs both.
 
-The whole sign-off of the revision has not been run, so the figures below read the output of its
+At that time the revision had no whole sign-off run, so the figures below read the output of its
 partial run ``--only slack,electrical,frozen,clocks,sdc``, which holds the final netlist and the
 parasitics of all three corners:
 
@@ -884,7 +884,11 @@ On the base top's sign-off output every port fails, at both corners:
    ECO budgets: quad_in_* 500 ps, texel_out_* 550 ps: FAIL
 
 It also passes on the output of the ``--only sdc -v`` run (``build/signoff/tl1_top_eco.sdc_v``).
-It fails without the revision's whole sign-off output, which does not exist yet, on a file
+It fails without the revision's whole sign-off output, on a file
 without a clock or without port delays, on a copy of the audit without the quad-in lines (every
 quad-in port without a ``-max`` delay), and on a copy of the FF constraints with
 ``quad_in_u[5]`` at 450 ps.
+
+The flat timing hold miss of the ECO revision was repaired by the hold margin on quad in (run
+record *ECO revision of the top*). In release 1.0 every own layout check passes on both
+revisions (run record *Release 1.0*).

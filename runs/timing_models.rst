@@ -45,7 +45,9 @@ input maxima and output minima, the early one to input minima and output maxima.
      - 247.5 / 294.1
      - 44.7 / 53.8
 
-The ECO models were written from a rebuilt ECO layout. Its DEF, written from the rebuilt
+The ECO figures are those of the ECO layout of commit a619188. Commit 72e3de0 lengthened 120
+hold buffers on quad-in inputs (run record *ECO revision of the top*), which this comparison
+has not been repeated on. The ECO models were written from a rebuilt ECO layout. Its DEF, written from the rebuilt
 database, has the same sha256 (``279f3b0b...``) as the DEF that the ECO sign-off read.
 
 Cause

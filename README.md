@@ -13,65 +13,87 @@ The picture is the top level placed on the views of the routed partitions (commi
 
 ## Status
 
-Base revision signed off: the whole `signoff run` of every level ends in SIGNOFF PASS, and the project's own checks pass. The ECO revision (quad in on the north edge) is built and passes the sign-off checks that were run on it, but its whole sign-off has not been run, so it is not signed off (run record *ECO revision of the top*, commit a619188). The RTL is frozen (commit ca70e2c), and the outline of every level was
-derived at freeze from its placed area (specification, section Outlines at RTL freeze). Every
-level is routed to GDS from `make`. The partitions were signed off on the files of commit
-0c8ea5d, and the top's run reads those of commit 473a2d1, each a whole `signoff run` (run record
-*SRAM clocks, the top's power grid and third sign-off*). The project's own layout checks ran
-on the outputs of those three runs.
+Release 1.0 is signed off. From a fresh clone with an empty build folder, every level was built
+to GDS and all four sign-off configurations ended in SIGNOFF PASS with the release bars: the two
+partitions and the base top at commit 72e3de0 (`make release`), and the ECO revision at commit
+a54f11a, which adds only its rows of `runs/signoff.csv`, since a release refuses to write the
+record (run record *Release 1.0*). The project's own layout checks pass on both revisions. The
+figures below come from that run. The RTL is frozen (commit ca70e2c), and the outline of every
+level was derived at freeze from its placed area (specification, section Outlines at RTL freeze).
 
-| level | die (um) | setup / hold (sign-off) | whole sign-off | state |
+| level | die (um) | setup / hold (sign-off) | release sign-off | state |
 |---|---|---|---|---|
-| `tl1_quadrant` | 225.774 x 75.6 | +42.0 / +14.8 ps | SIGNOFF PASS, 27 checks | closed |
-| `tl1_addr_tag` | 34.884 x 290.88 | +18.1 / +9.9 ps | SIGNOFF PASS, 27 checks | closed |
-| `tl1_top` | 313.83 x 345.024 | +5.7 / +12.7 ps | SIGNOFF PASS, 29 checks | closed |
+| `tl1_quadrant` | 225.774 x 75.6 | +42.0 / +14.8 ps | SIGNOFF PASS, 28 checks (72e3de0) | closed |
+| `tl1_addr_tag` | 34.884 x 290.88 | +18.1 / +9.9 ps | SIGNOFF PASS, 28 checks (72e3de0) | closed |
+| `tl1_top`, base revision | 313.83 x 345.024 | +5.7 / +12.7 ps | SIGNOFF PASS, 30 checks (72e3de0) | closed |
+| `tl1_top`, ECO revision | 313.83 x 345.024 | +5.1 / +7.7 ps | SIGNOFF PASS, 30 checks (a54f11a) | closed, awaits the multiprocessor owner's approval |
+
+## Release 1.0
+
+- Run: a fresh clone in the CI environment on 2026-12-24, 3 h 2 min from the first start to the
+  last end (`make release` of 72e3de0 2 h 24 min, the ECO revision's sign-off 1 h 24 min beside
+  it, its own checks and `make handoff` 15 min). Every layout had the same DEF, byte for byte,
+  as the working copy's.
+- Verdicts: `SIGNOFF PASS tl1_quadrant: 28 passed`, `SIGNOFF PASS tl1_addr_tag: 28 passed`,
+  `SIGNOFF PASS tl1_top: 30 passed`, `SIGNOFF PASS tl1_top-eco: 30 passed`. The lock check is not
+  applicable in a clone without the lock folder.
+- Views: `make handoff` builds them in `build/handoff/base/{tl1_quadrant,tl1_addr_tag,tl1_top}`
+  and `build/handoff/eco/tl1_top`, each with a manifest of digests, commit and verdict
+  (integration notes, section Hand-off views). They are not committed.
+- The tag v1.0 names commit a54f11a.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock after routing, every level | setup and hold slack not negative at SS and FF, both modes | quadrant +42.0 / +14.8 ps, address/tag +18.1 / +9.9 ps, top +5.7 / +12.7 ps | sign-off slack check | met |
-| skew at the port registers | within 50 ps of the mean | quadrant 19.7 ps, address/tag 19.8 ps, top 23.5 ps | sign-off clocks check | met |
-| skew across the hierarchy | at most 100 ps | 67.4 ps at SS, 59.0 ps at FF (flat timing of the three sign-off outputs) | `make check-hierarchy-skew` | met |
-| static IR drop | 0.8% in each partition, 2.2% at the top | quadrant 0.33%, address/tag 0.65%, top 2.10% on VDD and 2.06% on VSS | sign-off ir check | met, at the larger SRAM power below |
-| DRC and LVS | no marker, no open or short | clean at every level | sign-off drc and lvs checks | met |
+| core clock after routing, every level | setup and hold slack not negative at SS and FF, both modes | quadrant +42.0 / +14.8 ps, address/tag +18.1 / +9.9 ps, top +5.7 / +12.7 ps, ECO revision +5.1 / +7.7 ps | sign-off slack check | met |
+| skew at the port registers | within 50 ps of the mean | quadrant 19.7 ps, address/tag 19.8 ps, top 23.5 ps, ECO revision 23.4 ps | sign-off clocks check | met |
+| skew across the hierarchy | at most 100 ps | 67.4 ps at SS, 59.0 ps at FF, both revisions | `make check-hierarchy-skew` | met |
+| static IR drop | 0.8% in each partition, 2.2% at the top | quadrant 0.33%, address/tag 0.65%, top 2.10% on VDD and 2.06% on VSS in both revisions | sign-off ir check | met, at the larger SRAM power below |
+| DRC and LVS | no marker, no open or short | clean at every level and in both revisions | sign-off drc and lvs checks | met |
 | throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, every sign-off run | met |
 | hit latency | at most 12 cycles | 10 (asserted by the bench) | bench run `test=workload` | met |
 | data-bank conflict cost | as the interface specification states | every case of `test=layout` exact | run record Conflict throughput | met |
 | coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage check | met |
 | mutants | 26 of 30, 14 of 20 in control | quadrant 27 and 18, address/tag 27 and 18, top 29 and 18 | sign-off mutants check | met |
+| review fixes taken out | the bench fails on each | 10 of 10 faults caught (R1, R2, R4, R5, S1, S4, S5); S2 and S3 not reachable by the bench | sign-off faults check of the top | met, S2 and S3 on the model runs |
 | request queue depth | 4 to 12, one quad per cycle | 8 | run record Queue depth | chosen |
 | cells as placed | about 111,000 | 120,917 placed (4 x 16,154 + 27,712 + 28,589), 145,168 routed (4 x 18,533 + 29,641 + 41,395) | `checks/slvt_share.py` on the placed DEFs | 9% over at placement, all of it in the top, which places 28,589 cells against 11,000, 9,909 repair and 1,300 port buffers among them (run record *Cell counts by kind*) |
 | SLVT share | at most 32% of cells | 4.9% of all cells as routed (address/tag 24.2%, other levels 0%) | `checks/slvt_share.py` on the final DEFs | met |
 | utilization | quadrant 53%, address/tag 52% | routed 54.0% and 54.4% | `make check-utilization` on the final DEFs | met |
 | plain top channels | at most 12 um | 8.316 um (column to quadrant 0) | `make check-channels` | met |
-| idle standard-cell power | at most 15% of full load | 3.0% (1.647 mW idle against 54.403 mW) | `make check-idle-power` | met |
-| flat timing of the hierarchy | setup and hold at SS and FF, both modes | setup +8.8 ps (func SS), hold +9.9 ps (func FF), TNS 0 in all four views | `make check-flat-timing` | met |
-| scan shift through every chain | every chain shifts | all 14 chains of the hierarchy, 29,558 flops, on the sign-off netlists; quadrant and address/tag chains alone too | `make check-scan`, `check-scan-addr-tag`, `check-scan-hierarchy` | met |
+| idle standard-cell power | at most 15% of full load | 3.0% in both revisions (base 1.647 mW idle against 54.403 mW) | `make check-idle-power` | met |
+| flat timing of the hierarchy | setup and hold at SS and FF, both modes | base setup +8.8 ps (func SS), hold +9.9 ps (func FF); ECO setup +6.5 ps, hold +5.9 ps (func SS); TNS 0 in all views | `make check-flat-timing` | met |
+| scan shift through every chain | every chain shifts | all 14 chains of the hierarchy, 29,558 flops, on the sign-off netlists of both revisions; quadrant and address/tag chains alone too | `make check-scan`, `check-scan-addr-tag`, `check-scan-hierarchy` | met |
 | miss handling model check | both models pass | pass, 2.6 million states | `make model` | met |
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | met |
-| ECO revision (quad in to the north edge) | signs off with the frozen clock tree, budgets 500 and 550 ps | setup +5.2 ps, hold +1.1 ps; frozen logic, clock tree, outline and other pins unchanged; 1,054 cells added and 130 moved (2.9%) | partial `signoff run signoff/tl1_top_eco.toml` (slack, electrical, frozen, clocks, sdc, equiv, structure, crossings, placement, grid, constrained, exceptions, corners, parasitics) | open, whole sign-off not run |
+| ECO revision (quad in to the north edge) | signs off with the frozen clock tree, budgets 500 and 550 ps, at most 3% of the top's cells added or moved | SIGNOFF PASS; frozen logic, clock tree, outline and other pins unchanged; 1,054 cells added and 132 moved (2.9%); every quad-in and texels-out port held to 500 and 550 ps | release sign-off, `make check-eco-budgets` | met |
 
 ## What is open
 
 - Power basis: the sign-off command adds the limits' `macro_mw` (2.5 mW and 0.8 mW) to each
   SRAM's own Liberty power, so every level is judged at more SRAM current than the
   specification's figure, and the static drop only grows with current.
+- The four release runs were made at two commits, 72e3de0 and a54f11a, which differ in
+  `runs/signoff.csv` alone. The next `make release` from a54f11a or later runs all four in one go.
+- No bench input can make a data bank hold a fill word at queue depth 8, so the victim bar and
+  the fill buffer rules (review findings S2 and S3) pass the bench with or without them, and
+  only the model runs show them to be needed. Their fault patches stay out of the sign-off
+  configuration (run record *Mutants*, section Held fill words).
+- The comparison of the top's timing models with flat timing was made on the ECO layout before
+  its hold margin was added, and has not been repeated (run record *Timing models of the top*).
 - The top's IR drop meets its 2.2% share by 0.10% of the supply (0.7 mV). It depends on the
   offset between the macro and the chip's bump map, which the specification fixes.
-- No bench run makes a data bank hold a fill word, so the victim bar and the fill buffer rules
-  (review findings S2 and S3) pass the bench with or without them, and only the model runs show
-  them to be needed (design review, second reading).
 - The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5,
-  which detailed routing clears.
-- The ECO revision's whole sign-off has not been run: bench and gate-level simulation, power,
-  IR drop, DRC and LVS of its layout, flat timing and the layout checks are still to come. Its
-  hold slack is 1.1 ps, in the top's own quad-in queue.
+  caused by the M5 and M6 straps every 2.7 um, which detailed routing clears.
+- The top places 28,589 cells against its estimate of 11,000 (run record *Cell counts by kind*).
 
 ## Building and testing
 
 The CI test command is `make test`. It runs, for every level side by side, `signoff run --only
 lock,design,bench,coverage,mutants` (the testbench on RTL, coverage and the drawn mutants), and
 beside them synthesis of every level, the quadrant through placement with its placed netlist
-proved equal to the RTL, the project's own checks, and `signoff run --early` at every level.
+proved equal to the RTL, the project's own checks, and `signoff run --early` at every level. On a
+clean clone of commit a54f11a it took 15 min 24 s on 15 cores, beside the ECO revision's
+sign-off run.
 
 Other targets:
 
