@@ -10,9 +10,9 @@ The ports and their behaviour are specified in *Trnava-TL1 interface*, and the d
 Revisions
 ---------
 
-The macro comes in two revisions, and each is signed off by its own run of release 1.0: the
-base revision at commit 72e3de0 and the ECO revision at commit a54f11a, which adds only its
-sign-off record (run record *Release 1.0*). The views below come from those runs. The base revision is the one to integrate. The
+The macro comes in two revisions, and both are signed off by one release run of commit b4d40ae,
+which built every level and both revisions from a fresh clone (run record *Release 1.0.1*).
+The views below come from that run. The base revision is the one to integrate. The
 ECO revision follows the multiprocessor's floorplan revision and is used only once the
 multiprocessor owner approves that revision.
 
@@ -225,8 +225,10 @@ sign-off constraints, so the chip should take its own derate off the macro's cel
 counting it twice.
 
 We compared the slow and fast models of both revisions with flat timing of the whole hierarchy
-at every port, setup and hold at both corners (run record *Timing models of the top*). Every
-port reads within 1.2 ps of flat timing or harsher, except these:
+at every port, setup and hold at both corners, on the views and layouts of the release run
+(run record *Timing models of the top*). Every port reads within 1.2 ps of flat timing or
+harsher in the base revision and within 1.4 ps in the ECO revision (``quad_in_base[13]`` in hold
+at FF), except these:
 
 - ``scan_in[5]`` reads up to 6.7 ps kinder in hold. It enters a quadrant's chain, and the model
   holds the quadrant's own model where flat timing holds its netlist.

@@ -550,6 +550,15 @@ detailed router's. Area is the die.
      - 0
      - 0
      - 108,279
+   * - :doc:`release_1_0_1`
+     - b4d40ae
+     - every level and both revisions, fresh clone, one ``make release`` (2 h 47 min)
+     - quadrant +42.0 / +14.8, address/tag +18.1 / +9.9, top +5.7 / +12.7, ECO revision +5.1 /
+       +7.7, flat timing +8.8 / +9.9 and +6.5 / +5.9, SIGNOFF PASS at each
+     - 0
+     - 0
+     - 0
+     - 17,069, 10,147, 108,279
 
 Pictures: ``tl1_quadrant_place.png`` and ``tl1_addr_tag_place.png`` (the placed partitions, pictures
 committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 473a2d1) and

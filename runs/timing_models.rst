@@ -5,9 +5,10 @@ The chip times ``tl1_top`` from its Liberty models, so each model must read no k
 layout at any port. We compared the slow and fast models of both revisions with flat timing of
 the whole hierarchy, port by port, in functional mode. The first models read up to 29 ps kinder
 at an output and 19 ps kinder at an input. The top's views are now written by
-``flow/scripts/write_top_views.tcl``, and with it every interface reads within 1.2 ps of flat
+``flow/scripts/write_top_views.tcl``, and with it every interface reads within 1.4 ps of flat
 timing or harsher, except one scan input and the two resets, which the integration notes
-list.
+list. The comparison was last made on the views and layouts of the release 1.0.1 run (run
+record *Release 1.0.1*).
 
 Method
 ------
@@ -45,10 +46,9 @@ input maxima and output minima, the early one to input minima and output maxima.
      - 247.5 / 294.1
      - 44.7 / 53.8
 
-The ECO figures are those of the ECO layout of commit a619188. Commit 72e3de0 lengthened 120
-hold buffers on quad-in inputs (run record *ECO revision of the top*), which this comparison
-has not been repeated on. The ECO models were written from a rebuilt ECO layout. Its DEF, written from the rebuilt
-database, has the same sha256 (``279f3b0b...``) as the DEF that the ECO sign-off read.
+The ECO figures in the table above are those of the ECO layout of commit a619188. Commit
+72e3de0 then lengthened 120 hold buffers on quad-in inputs (run record *ECO revision of the
+top*), and the comparison was repeated on that final layout (section Final ECO layout below).
 
 Cause
 -----
@@ -333,6 +333,108 @@ reads kinder in the model after the fix, over both checks (negative: harsher at 
 Setup at FF and hold at SS were read in the same sessions and agree: after the fix the model is
 at most 1.2 ps kinder at any port but ``scan_in[5]`` (6.7 ps in hold at SS) and the two
 resets.
+
+Final ECO layout
+----------------
+
+The comparison was made again on the outputs of the release 1.0.1 run of commit b4d40ae: flat
+timing on its sign-off netlists and parasitics, and the models that its ``make handoff`` wrote
+(``build/handoff/base/tl1_top`` and ``build/handoff/eco/tl1_top``). The base figures equal the
+*after* columns of the base table above at every interface and in all four checks. The ECO
+revision's reference arrivals are 421.7 / 506.4 ps (``clk``, SS) and 247.5 / 294.1 ps (FF).
+
+.. list-table:: ECO revision, final layout (ps)
+   :header-rows: 1
+
+   * - interface
+     - setup flat
+     - model
+     - hold flat
+     - model
+     - kinder at a port
+   * - quad in, inputs
+     - 17.2
+     - 17.2
+     - 7.2
+     - 7.6
+     - 1.4 (``quad_in_base[13]``, hold at FF)
+   * - ``quad_in_ready``
+     - 123.2
+     - 109.5
+     - 48.0
+     - 40.7
+     - -7.3
+   * - ``texel_out_ready``
+     - 8.5
+     - 8.6
+     - 13.9
+     - 13.8
+     - 0.1
+   * - texels out, outputs
+     - 34.9
+     - 11.3
+     - 24.8
+     - -0.1
+     - -22.1
+   * - ``line_req_ready``
+     - 153.8
+     - 154.0
+     - 42.5
+     - 42.4
+     - 0.2
+   * - line request, outputs
+     - 176.0
+     - 152.3
+     - 33.5
+     - 19.6
+     - -13.8
+   * - fill, inputs
+     - 103.3
+     - 103.5
+     - 23.7
+     - 23.6
+     - 0.2
+   * - ``fill_ready``
+     - 162.3
+     - 138.9
+     - 75.5
+     - 61.7
+     - -13.9
+   * - APB, inputs
+     - 4,840.9
+     - 4,840.7
+     - 20.4
+     - 19.3
+     - 1.0
+   * - APB, outputs
+     - 5,302.5
+     - 5,288.3
+     - 28.6
+     - 27.6
+     - 0.9
+   * - scan, ``clk`` inputs
+     - 90.4
+     - 85.8
+     - 29.0
+     - 28.8
+     - 5.6 (``scan_in[5]``)
+   * - scan, ``clk`` outputs
+     - 6.5
+     - -14.2
+     - 17.1
+     - 9.9
+     - -7.2
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - 9,433.1
+     - 9,413.4
+     - 17.0
+     - 16.1
+     - 0.8
+
+Setup is at SS and hold at FF, and the last column is the most that one port reads kinder in the
+model over both. In setup at FF and hold at SS the quad-in inputs read at most 1.3 ps kinder
+(``quad_in_v[33]``), ``scan_in[5]`` 6.7 ps and the resets as in the base. The worst quad-in hold
+is 5.9 ps at SS in flat timing and 5.6 ps in the model.
 
 What remains
 ------------

@@ -13,34 +13,36 @@ The picture is the top level placed on the views of the routed partitions (commi
 
 ## Status
 
-Release 1.0 is signed off. From a fresh clone with an empty build folder, every level was built
-to GDS and all four sign-off configurations ended in SIGNOFF PASS with the release bars: the two
-partitions and the base top at commit 72e3de0 (`make release`), and the ECO revision at commit
-a54f11a, which adds only its rows of `runs/signoff.csv`, since a release refuses to write the
-record (run record *Release 1.0*). The project's own layout checks pass on both revisions. The
-figures below come from that run. The RTL is frozen (commit ca70e2c), and the outline of every
-level was derived at freeze from its placed area (specification, section Outlines at RTL freeze).
+The design is signed off. One `make release` on a fresh clone of commit b4d40ae, with an empty
+build folder, built every level and both revisions of the top to GDS, and all four sign-off
+configurations ended in SIGNOFF PASS with the release bars. The project's own layout checks
+passed on both revisions, and the hand-off views were built (run record *Release 1.0.1*, 2 h 47
+min). The figures below come from that run. The RTL is frozen (commit ca70e2c), and the outline
+of every level was derived at freeze from its placed area (specification, section Outlines at
+RTL freeze).
 
 | level | die (um) | setup / hold (sign-off) | release sign-off | state |
 |---|---|---|---|---|
-| `tl1_quadrant` | 225.774 x 75.6 | +42.0 / +14.8 ps | SIGNOFF PASS, 28 checks (72e3de0) | closed |
-| `tl1_addr_tag` | 34.884 x 290.88 | +18.1 / +9.9 ps | SIGNOFF PASS, 28 checks (72e3de0) | closed |
-| `tl1_top`, base revision | 313.83 x 345.024 | +5.7 / +12.7 ps | SIGNOFF PASS, 30 checks (72e3de0) | closed |
-| `tl1_top`, ECO revision | 313.83 x 345.024 | +5.1 / +7.7 ps | SIGNOFF PASS, 30 checks (a54f11a) | closed, awaits the multiprocessor owner's approval |
+| `tl1_quadrant` | 225.774 x 75.6 | +42.0 / +14.8 ps | SIGNOFF PASS, 28 checks (b4d40ae) | closed |
+| `tl1_addr_tag` | 34.884 x 290.88 | +18.1 / +9.9 ps | SIGNOFF PASS, 28 checks (b4d40ae) | closed |
+| `tl1_top`, base revision | 313.83 x 345.024 | +5.7 / +12.7 ps | SIGNOFF PASS, 30 checks (b4d40ae) | closed |
+| `tl1_top`, ECO revision | 313.83 x 345.024 | +5.1 / +7.7 ps | SIGNOFF PASS, 30 checks (b4d40ae) | closed, awaits the multiprocessor owner's approval |
 
-## Release 1.0
+## Release 1.0.1
 
-- Run: a fresh clone in the CI environment on 2026-12-24, 3 h 2 min from the first start to the
-  last end (`make release` of 72e3de0 2 h 24 min, the ECO revision's sign-off 1 h 24 min beside
-  it, its own checks and `make handoff` 15 min). Every layout had the same DEF, byte for byte,
-  as the working copy's.
+- Run: `make release` on a fresh clone of b4d40ae in the CI environment, 2026-12-24 21:21 to
+  2026-12-25 00:09 UTC, 2 h 47 min 36 s. The partitions were signed off side by side (28 and 32
+  min), then the base top and the ECO revision side by side (1 h 53 min and 1 h 36 min), then
+  the own layout checks of both revisions and `make handoff`. Every layout had the same DEF,
+  byte for byte, as release 1.0.
 - Verdicts: `SIGNOFF PASS tl1_quadrant: 28 passed`, `SIGNOFF PASS tl1_addr_tag: 28 passed`,
   `SIGNOFF PASS tl1_top: 30 passed`, `SIGNOFF PASS tl1_top-eco: 30 passed`. The lock check is not
   applicable in a clone without the lock folder.
 - Views: `make handoff` builds them in `build/handoff/base/{tl1_quadrant,tl1_addr_tag,tl1_top}`
   and `build/handoff/eco/tl1_top`, each with a manifest of digests, commit and verdict
   (integration notes, section Hand-off views). They are not committed.
-- The tag v1.0 names commit a54f11a.
+- Release 1.0 (tag v1.0, commit a54f11a) has the same design files, and its four runs were made
+  at two commits (run record *Release 1.0*). The tag v1.0.1 names commit b4d40ae.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -72,14 +74,13 @@ level was derived at freeze from its placed area (specification, section Outline
 - Power basis: the sign-off command adds the limits' `macro_mw` (2.5 mW and 0.8 mW) to each
   SRAM's own Liberty power, so every level is judged at more SRAM current than the
   specification's figure, and the static drop only grows with current.
-- The four release runs were made at two commits, 72e3de0 and a54f11a, which differ in
-  `runs/signoff.csv` alone. The next `make release` from a54f11a or later runs all four in one go.
 - No bench input can make a data bank hold a fill word at queue depth 8, so the victim bar and
   the fill buffer rules (review findings S2 and S3) pass the bench with or without them, and
   only the model runs show them to be needed. Their fault patches stay out of the sign-off
   configuration (run record *Mutants*, section Held fill words).
-- The comparison of the top's timing models with flat timing was made on the ECO layout before
-  its hold margin was added, and has not been repeated (run record *Timing models of the top*).
+- The top's timing models read up to 1.4 ps kinder than flat timing at an interface port
+  (ECO revision, `quad_in_base[13]` in hold), 6.7 ps at `scan_in[5]`, and up to 74 ps at the
+  resets under their maximum delay (run record *Timing models of the top*).
 - The top's IR drop meets its 2.2% share by 0.10% of the supply (0.7 mV). It depends on the
   offset between the macro and the chip's bump map, which the specification fixes.
 - The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5,
@@ -92,8 +93,7 @@ The CI test command is `make test`. It runs, for every level side by side, `sign
 lock,design,bench,coverage,mutants` (the testbench on RTL, coverage and the drawn mutants), and
 beside them synthesis of every level, the quadrant through placement with its placed netlist
 proved equal to the RTL, the project's own checks, and `signoff run --early` at every level. On a
-clean clone of commit a54f11a it took 15 min 24 s on 15 cores, beside the ECO revision's
-sign-off run.
+clean clone of commit b4d40ae it took 16 min 15 s on 15 cores.
 
 Other targets:
 
