@@ -9,6 +9,11 @@ EQUIV_TOOL := eqcheck
 export ROUTE_REPAIR_TCL := $(abspath tools/route_repair.tcl)
 export CTS_GATE_COPIES := -clone_clock_gates
 
+# The top's repair settings, read at placement, after the clock tree and after detailed routing,
+# and its routed repair.
+export TOP_REPAIR_TCL := $(abspath tools/top_repair.tcl)
+export TOP_ROUTE_REPAIR_TCL := $(abspath tools/top_route_repair.tcl)
+
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version)
 
 # SYNTHESIS
