@@ -29,6 +29,10 @@ include tools/tools.mk
 -include eco/eco.mk
 -include flow/handoff.mk
 
+# The top's own repair settings and routed repair count among the inputs of its layout stages.
+$(call flow_results,tl1_top)/3_place.inputs: STAGE_INPUTS += $(TOP_REPAIR_TCL)
+$(call flow_results,tl1_top)/6_final.inputs: STAGE_INPUTS += $(TOP_REPAIR_TCL) $(TOP_ROUTE_REPAIR_TCL)
+
 # CONTENT STAMPS
 # Each stage depends on a stamp that is rewritten only when the content of its inputs or a tool version changes,
 # so a checkout or a restored build folder with new dates redoes nothing.

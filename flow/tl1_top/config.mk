@@ -48,6 +48,12 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_stitch.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/place_repair.tcl
 
+# CLOCK TREE
+# The top has no SRAM. Its own step after the tree clocks the quad-in and fill registers ahead
+# of the mean, puts the scan chains in order by clock leaf, and repairs timing.
+export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+export PORT_CLOCK_LEAD = 30
+
 # Sign-off asks for a buffer at every port. Every input gets one beside its pin after global
 # placement. The hold repair left rst_n and presetn on a register, and four scan inputs run
 # straight into the partitions.
@@ -59,6 +65,9 @@ export PORT_BUFFER_ANY_LOAD = 1
 # partitions for sharper edges, which no sign-off limit asks for, and global routing then
 # overflowed. Timing is repaired once more after detailed routing, on extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROUTE_REPAIR_TCL)
 
 # FINISHING
 # The partitions' GDS come in through their views. M8 and M9 get their resistance for the

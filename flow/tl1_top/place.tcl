@@ -1,3 +1,4 @@
+source $::env(TOP_REPAIR_TCL)
 source [file join [file dirname [info script]] .. scripts place_settings.tcl]
 
 set block [ord::get_db_block]
