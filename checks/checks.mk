@@ -203,3 +203,16 @@ cell-kinds:
 		$(foreach level,$(LEVELS),--level $(level) placed=$(call flow_results,$(level))/3_place.def \
 		routed=$(call flow_final,$(level))/$(level).def) \
 		--level tl1_top_eco routed=$(call flow_final,tl1_top_eco)/tl1_top.def
+
+# BUFFERS OF THE TOP BY NET CLASS
+# Hold, repair and port buffers of the top as placed and as routed, and of the ECO revision, each
+# traced to the ports, partition pins or registers at the ends of its chain.
+BUFFER_CLASS_VIEWS = $(call flow_views,tl1_quadrant)/tl1_quadrant.lef $(call flow_views,tl1_addr_tag)/tl1_addr_tag.lef
+.PHONY: buffer-classes
+buffer-classes:
+	@for layout in $(call flow_results,tl1_top)/3_place.def $(call flow_final,tl1_top)/tl1_top.def \
+	    $(call flow_final,tl1_top_eco)/tl1_top.def; do \
+	  echo "$$layout"; \
+	  python3 $(PROJECT_DIR)/scripts/buffer_classes.py $$layout $(BUFFER_CLASS_VIEWS) \
+	    $(addprefix --cell-lef ,$(FLOW_CELL_LEFS)) || exit 1; \
+	done
