@@ -174,3 +174,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/s5_read_error.patch"
 fails = "bench"
+
+# AREA
+# The top's own cells, at least 10% under release 1.0.1 (5,221.6 um2).
+[[goal]]
+figure = "cell_area_um2"
+max = 4700.0

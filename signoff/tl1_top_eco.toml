@@ -158,3 +158,9 @@ to_ns = "load_end_ns"
 module = "tl1_counters"
 text = ["read_select < 4'(COUNTERS)"]
 reason = "the APB side loads read_select only from the nine counter addresses, as 0 to 8, so the select is always below COUNTERS and the zero arm is never taken"
+
+# AREA
+# The top's own cells, at least 10% under release 1.0.1 (5,253.1 um2).
+[[goal]]
+figure = "cell_area_um2"
+max = 4730.0
