@@ -1,8 +1,11 @@
 # ECO REPAIR
-# Setup is repaired once on extracted parasitics, with only the freed cells able to move, and the
-# changed nets are routed again. The routed repair then mends what routing moved. Hold is not
-# padded beyond what fails, since every added cell counts against the revision's share of
-# changed cells.
+# Setup, hold and the electrical limits are repaired on extracted parasitics, and the changed nets
+# are routed again. Ends under 10 ps of hold get hold cells and ends over it get none, and setup
+# is mended by sizing and threshold swaps without new buffers, since every added cell counts
+# against the revision's share of changed cells. With no hold margin, quad-in paths whose hold
+# cell was already the longest kept 3.7 ps. On the base of the area recovery, a setup repair on placement estimates saw
+# -105 ps where extraction read -17 ps and put in 1,398 buffers, and the routed repair's buffering
+# put in 1,147 buffers for 1 ps on three clock gate enables.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
@@ -11,13 +14,6 @@ if { [info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY) } {
   return
 }
 
-set_opt_config -area_per_period 100
-global_route -start_incremental
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -verbose
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -verbose 1
-
-repair_routed_timing -setup_margin 5 -hold_margin -0.1 \
+repair_routed_timing -setup_margin 5 -hold_margin 10 -hold_args {-hold_missed_only} \
+  -repair_args {-skip_buffering} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
