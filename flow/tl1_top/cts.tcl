@@ -329,6 +329,25 @@ foreach chain $::env(SCAN_CHAINS) {
 }
 estimate_parasitics -placement
 
+# CLOCK GATES
+# Every clock gate stays in LVT and keeps its size from here on. At SS the gating check of an LVT
+# gate asks about 30 ps less setup than an RVT one. The ECO revision takes 100 ps more of
+# texel_out_ready, whose paths end at the enables of the output slots' gates, and a slot gate
+# that the repair had turned to RVT missed there by 15 ps.
+set lvt_gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![string match ICG* $master] } {
+    continue
+  }
+  if { [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} lvt_name] } {
+    $inst swapMaster [[ord::get_db] findMaster $lvt_name]
+    incr lvt_gates
+  }
+  set_dont_touch [get_cells [$inst getName]]
+}
+puts "Clock gates moved to LVT: $lvt_gates"
+
 # REPAIR
 # Port budgets follow the tree, so the constraints are read again with the tree built.
 read_sdc $::env(FLOW_SDC_SOURCE)
