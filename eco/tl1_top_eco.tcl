@@ -209,6 +209,7 @@ foreach port {quad_in_valid texel_out_ready} {
     if { [string match port_buf_* [$inst getName]] } {
       unset_dont_touch [$inst getName]
       $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+      $inst setPlacementStatus PLACED
       set_dont_touch [$inst getName]
     }
   }
@@ -240,6 +241,22 @@ foreach inst [lsort -unique $free_cells] {
   }
 }
 puts "ECO: $slvt_cells freed cells moved to SLVT"
+
+# LEGALIZATION
+# A stronger port buffer need not fit where the base's stood, so both stand free and are legalized
+# with the freed cells. The nets of every cell that moved are routed again.
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_names $name] || [dict get $start_names $name] eq [$inst getLocation] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
+      lappend moved_nets [$iterm getNet]
+    }
+  }
+}
 
 foreach net [lsort -unique $moved_nets] {
   set wire [$net getWire]
