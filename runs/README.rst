@@ -559,9 +559,41 @@ detailed router's. Area is the die.
      - 0
      - 0
      - 17,069, 10,147, 108,279
+   * - :doc:`area_recovery`
+     - uncommitted
+     - ``tl1_top``, try A: no crosstalk buffers, no hold padding, quad-in gates early
+     - +13.5 / +10.1, sign-off +14.7 / +8.6 (partial run)
+     - 0
+     - not read
+     - 0
+     - 108,279
+   * - :doc:`area_recovery`
+     - uncommitted
+     - ``tl1_top``, try D: and scan chains in order by clock leaf
+     - +5.6 / +10.2
+     - 0
+     - not read
+     - 0
+     - 108,279
+   * - :doc:`area_recovery`
+     - d30d9e7
+     - ``tl1_top``, 12 ps routed setup margin, clock gates in LVT; 26,999 cells, 4,150.3 um2
+     - +12.5 / +10.1, sign-off +22.3 / +8.5 (partial run)
+     - 0
+     - not read
+     - 0
+     - 108,279
+   * - :doc:`area_recovery`
+     - 3acb763
+     - ``tl1_top`` ECO revision on that base, 152 cells added and 134 moved
+     - +12.9 / +10.2, sign-off +13.3 / +8.5 (partial run)
+     - 0
+     - not read
+     - 0
+     - 108,279
 
 Pictures: ``tl1_quadrant_place.png`` and ``tl1_addr_tag_place.png`` (the placed partitions, pictures
-committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 473a2d1) and
+committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 3acb763) and
 ``tl1_top_eco.png`` (the routed ECO revision of commit a619188), with the placer's estimate of
 routing demand at the top in ``top_timing_congestion.png`` (802c090), and the global router's
 demand in the quadrant in ``quadrant_cts_congestion.png`` (an uncommitted trial of the clock

@@ -9,7 +9,7 @@ one `tl1_addr_tag` and four `tl1_quadrant` from one abstract, with 40 SRAMs in a
 
 ![Placed top level with the address/tag column and the four quadrants](runs/tl1_top_place.png)
 
-The picture is the top level placed on the views of the routed partitions (commit 473a2d1).
+The picture is the top level placed on the views of the routed partitions (commit 3acb763).
 
 ## Status
 
@@ -41,8 +41,9 @@ RTL freeze).
 - Views: `make handoff` builds them in `build/handoff/base/{tl1_quadrant,tl1_addr_tag,tl1_top}`
   and `build/handoff/eco/tl1_top`, each with a manifest of digests, commit and verdict
   (integration notes, section Hand-off views). They are not committed.
-- Release 1.0 (tag v1.0, commit a54f11a) has the same design files, and its four runs were made
-  at two commits (run record *Release 1.0*). The tag v1.0.1 names commit b4d40ae.
+- Release 1.0 is commit a54f11a, which has the same design files, and its four runs were made at
+  two commits (run record *Release 1.0*). Release 1.0.1 is commit b4d40ae. Earlier versions of
+  this file named tags v1.0 and v1.0.1 for them, but the repository keeps no tags.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -69,6 +70,35 @@ RTL freeze).
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | met |
 | ECO revision (quad in to the north edge) | signs off with the frozen clock tree, budgets 500 and 550 ps, at most 3% of the top's cells added or moved | SIGNOFF PASS; frozen logic, clock tree, outline and other pins unchanged; 1,054 cells added and 132 moved (2.9%); every quad-in and texels-out port held to 500 and 550 ps | release sign-off, `make check-eco-budgets` | met |
 
+## Area recovery of the top
+
+Release 1.0.1 routed 41,395 cells in the top, 23,988 of them buffers. The layout of the top now
+takes most of them out at their causes (run record *Area recovery of the top*): the router's
+repair no longer buffers nets into and over the partitions against crosstalk and pads no hold
+ends that meet its margin, the quad-in queue is clocked ahead of the mean, the scan chains are
+put in order by clock leaf after the tree, and every clock gate stays in LVT for the ECO
+revision. The RTL and the partitions are unchanged. The figures below are from commit 3acb763:
+the flow's layouts in the working build, and partial sign-off runs of both revisions (placement,
+routing, power, slack, clocks, electrical and, for the ECO revision, frozen). The whole
+sign-off and the release of this commit have not run yet, so release 1.0.1 stays the released
+design.
+
+| figure | release 1.0.1 | commit 3acb763 | target |
+|---|---|---|---|
+| `tl1_top` cell area (sign-off) | 5,221.6 um2 | 4,150.3 um2 | at most 4,700 |
+| `tl1_top-eco` cell area (sign-off) | 5,253.1 um2 | 4,148.1 um2 | at most 4,730 |
+| the top's hold buffers, routed (`make cell-kinds`) | 7,446 | 2,637 | at most 3,700 |
+| the top's routed cells | 41,395 | 26,999 | |
+| `tl1_top` power (sign-off) | 256.01 mW | 254.48 mW | not higher |
+| setup / hold, base revision (sign-off) | +5.7 / +12.7 ps | +22.3 / +8.5 ps | at least +5.0 |
+| setup / hold, ECO revision (sign-off) | +5.1 / +7.7 ps | +13.3 / +8.5 ps | at least +5.0 |
+| ECO cells added and moved | 1,054 and 132 | 152 and 134 (1.1%) | at most 3% |
+| cells of the hierarchy as placed | 120,917 | 116,200 | about 111,000 |
+
+Not yet measured on this commit: full-load standard-cell power of the hierarchy, flat timing,
+skew across the hierarchy and the other own checks, DRC, LVS and IR drop. They run in `make
+release`.
+
 ## What is open
 
 - Power basis: the sign-off command adds the limits' `macro_mw` (2.5 mW and 0.8 mW) to each
@@ -85,7 +115,12 @@ RTL freeze).
   offset between the macro and the chip's bump map, which the specification fixes.
 - The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5,
   caused by the M5 and M6 straps every 2.7 um, which detailed routing clears.
-- The top places 28,589 cells against its estimate of 11,000 (run record *Cell counts by kind*).
+- The top places 28,589 cells in release 1.0.1 and 23,872 at commit 3acb763 against its estimate
+  of 11,000. Its synthesized logic and flops alone come to 17,380 (run record *Cell counts by
+  kind*). Of the buffers left, the fill inputs keep one delay cell a bit (2,075), the fill words
+  keep 2,085 repair buffers for slew on their long wires, and the gather bits 1,924 (run record
+  *Area recovery of the top*, section What is left).
+- The area recovery (commit 3acb763) has not had a whole sign-off run or a release yet.
 
 ## Building and testing
 
