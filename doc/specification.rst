@@ -326,7 +326,9 @@ Both domains have full scan. Chains are kept per domain and per level, two in ea
 two in the address/tag partition, three for the top's ``clk`` flops and one for its ``pclk``
 flops, as the interface specification lists them in section Scan. The partitions' scan ports
 are declared in their RTL with ``scan_out`` tied low, and the chains are stitched in layout by
-location after the first global placement. A chain never ends on the first flop of a
+location after the first global placement. In the top, each chain is put in order again once
+the clock tree is built, with the flops of each clock leaf together, so that few shift steps
+cross between leaves whose arrivals differ. A chain never ends on the first flop of a
 synchronizer. In shift mode both clocks run at 100 MHz and ``scan_en`` is high. Every clock gate
 is an ``ICGx1`` with its test enable on ``scan_en``, so all gates are open in shift, and
 ``scan_en`` gets a buffer tree of its own.
@@ -336,6 +338,9 @@ output flops. The first synthesis counted 4,807 flops in all, so its two chains 
 flops long each.
 
 Port registers for fill, line request and texels out are each behind a flop-level clock gate.
+The quad-in queue's gates are hung on the tree about 20 to 30 ps ahead of the mean clock arrival
+at the slow corner, which leaves their inputs less hold to make up, and every clock gate of the
+top is an LVT cell, whose gating check asks less setup of the enables.
 Root gating stops each partition's whole clock branch when the block is idle. The root gates
 open for:
 
@@ -860,8 +865,10 @@ but quad in's to the base layout.
 - Only the logic between ``quad_in_valid`` or ``texel_out_ready`` and its first registers and
   clock gates may be resized, rebuffered or moved. Hold buffers on the quad-in inputs are
   replaced by as few as the fast corner needs, and late paths may use SLVT cells.
-- The revision adds 1,054 cells and moves 130 (2.9% of the top's cells), and its partial
-  sign-off meets setup by 5.2 ps and hold by 1.1 ps (run record *ECO revision of the top*).
+- The revision adds 152 cells and moves 134 (1.1% of the top's 26,999), and its partial
+  sign-off meets setup by 13.3 ps and hold by 8.5 ps (run record *Area recovery of the top*).
+  On the base of release 1.0.1 it added 1,054 and moved 130 (run record *ECO revision of the
+  top*).
 
 Verification
 ------------

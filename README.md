@@ -134,6 +134,7 @@ Other targets:
 
 - `make model`: the Murphi models of the miss handling (needs the rumur package).
 - `make synth`, `make place-LEVEL`, `make equiv`, `make early`.
+- `make cell-kinds` and `make buffer-classes`: cells of every level by kind, and the top's buffers by net class with their area.
 - `make signoff`: every level built to GDS and signed off, the two partitions side by side and
   then the base top and the ECO revision side by side (`SIGNOFF_JOBS` each, 7 by default), and
   the own layout checks of both revisions. `make release` does the same with the release bars
