@@ -591,6 +591,15 @@ detailed router's. Area is the die.
      - not read
      - 0
      - 108,279
+   * - :doc:`release_1_1`
+     - dc421d8
+     - every level and both revisions, fresh clone beside the lock, one ``make release`` (2 h 57 min)
+     - quadrant +42.0 / +14.8, address/tag +18.1 / +9.9, top +22.3 / +8.5, ECO revision +13.3 /
+       +8.5, flat timing +19.9 / +8.5 and +5.4 / +8.5, SIGNOFF PASS at each
+     - 0
+     - 0
+     - 0
+     - 17,069, 10,147, 108,279
 
 Pictures: ``tl1_quadrant_place.png`` and ``tl1_addr_tag_place.png`` (the placed partitions, pictures
 committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 3acb763) and

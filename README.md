@@ -9,24 +9,75 @@ one `tl1_addr_tag` and four `tl1_quadrant` from one abstract, with 40 SRAMs in a
 
 ![Placed top level with the address/tag column and the four quadrants](runs/tl1_top_place.png)
 
-The picture is the top level placed on the views of the routed partitions (commit 3acb763).
+The picture is the top level of release 1.1 placed on the views of the routed partitions (commit 3acb763, the same layout as dc421d8).
 
 ## Status
 
-The design is signed off. One `make release` on a fresh clone of commit b4d40ae, with an empty
-build folder, built every level and both revisions of the top to GDS, and all four sign-off
-configurations ended in SIGNOFF PASS with the release bars. The project's own layout checks
-passed on both revisions, and the hand-off views were built (run record *Release 1.0.1*, 2 h 47
-min). The figures below come from that run. The RTL is frozen (commit ca70e2c), and the outline
-of every level was derived at freeze from its placed area (specification, section Outlines at
-RTL freeze).
+The design is signed off as release 1.1. One `make release` on a fresh clone of commit dc421d8,
+with an empty build folder and the lock beside it, built every level and both revisions of the
+top to GDS, and all four sign-off configurations ended in SIGNOFF PASS with the release bars,
+the lock check included. The project's own layout checks passed on both revisions, and the
+hand-off views were built (run record *Release 1.1*, 2 h 57 min). Release 1.1 takes most of the
+top's buffers out (run record *Area recovery of the top*); its RTL and partitions are those of
+release 1.0.1. The figures below come from that run unless a row names release 1.0.1. The RTL
+is frozen (commit ca70e2c), and the outline of every level was derived at freeze from its
+placed area (specification, section Outlines at RTL freeze).
 
 | level | die (um) | setup / hold (sign-off) | release sign-off | state |
 |---|---|---|---|---|
-| `tl1_quadrant` | 225.774 x 75.6 | +42.0 / +14.8 ps | SIGNOFF PASS, 28 checks (b4d40ae) | closed |
-| `tl1_addr_tag` | 34.884 x 290.88 | +18.1 / +9.9 ps | SIGNOFF PASS, 28 checks (b4d40ae) | closed |
-| `tl1_top`, base revision | 313.83 x 345.024 | +5.7 / +12.7 ps | SIGNOFF PASS, 30 checks (b4d40ae) | closed |
-| `tl1_top`, ECO revision | 313.83 x 345.024 | +5.1 / +7.7 ps | SIGNOFF PASS, 30 checks (b4d40ae) | closed, awaits the multiprocessor owner's approval |
+| `tl1_quadrant` | 225.774 x 75.6 | +42.0 / +14.8 ps | SIGNOFF PASS, 29 checks (dc421d8) | closed |
+| `tl1_addr_tag` | 34.884 x 290.88 | +18.1 / +9.9 ps | SIGNOFF PASS, 29 checks (dc421d8) | closed |
+| `tl1_top`, base revision | 313.83 x 345.024 | +22.3 / +8.5 ps | SIGNOFF PASS, 31 checks (dc421d8) | closed |
+| `tl1_top`, ECO revision | 313.83 x 345.024 | +13.3 / +8.5 ps | SIGNOFF PASS, 31 checks (dc421d8) | closed, awaits the multiprocessor owner's approval |
+
+## Release 1.1
+
+- Run: `make release` on a fresh clone of dc421d8 in the CI environment, beside the lock
+  folder, 2026-12-25 04:16 to 07:13 UTC, 2 h 57 min 6 s. The partitions were signed off side by
+  side, then the base top and the ECO revision side by side, then the own layout checks of both
+  revisions and `make handoff`. The partitions' DEFs equal release 1.0.1's byte for byte.
+- Verdicts: `SIGNOFF PASS tl1_quadrant: 29 passed`, `SIGNOFF PASS tl1_addr_tag: 29 passed`,
+  `SIGNOFF PASS tl1_top: 31 passed`, `SIGNOFF PASS tl1_top-eco: 31 passed`.
+
+| figure | release 1.0.1 | release 1.1 | target |
+|---|---|---|---|
+| `tl1_top` cell area (sign-off) | 5,221.64 um2 | 4,150.28 um2 | at most 4,700 |
+| `tl1_top-eco` cell area (sign-off) | 5,253.07 um2 | 4,148.11 um2 | at most 4,730 |
+| the top's hold buffers, routed (`make cell-kinds`) | 7,446 | 2,637 | at most 3,700 |
+| the top's routed cells | 41,395 | 26,999 | |
+| `tl1_top` power (sign-off) | 256.01 mW | 254.48 mW | not higher |
+| full-load standard-cell power of the hierarchy (`make check-idle-power`) | 54.403 mW | 53.481 mW | not higher |
+| setup / hold, top and ECO revision (sign-off) | +5.7 / +12.7 and +5.1 / +7.7 ps | +22.3 / +8.5 and +13.3 / +8.5 ps | at least +5.0 |
+| flat timing setup / hold, base and ECO revision | +8.8 / +9.9 and +6.5 / +5.9 ps | +19.9 / +8.5 and +5.4 / +8.5 ps | at least +5.0 |
+| ECO cells added and moved | 1,054 and 132 | 152 and 134 (1.1% of 26,999) | at most 3% |
+| cells of the hierarchy, placed | 120,917 | 116,200 | about 111,000 |
+
+Targets against release 1.1's run:
+
+| target | limit | measured | source | state |
+|---|---|---|---|---|
+| core clock after routing, every level | setup and hold slack not negative at SS and FF, both modes | quadrant +42.0 / +14.8 ps, address/tag +18.1 / +9.9 ps, top +22.3 / +8.5 ps, ECO revision +13.3 / +8.5 ps | sign-off slack check | met |
+| skew at the port registers | within 50 ps of the mean | quadrant 19.7 ps, address/tag 19.8 ps, top 26.2 ps, ECO revision 26.2 ps | sign-off clocks check | met |
+| skew across the hierarchy | at most 100 ps | 66.6 ps at SS, 67.9 ps at FF, base; 66.7 and 67.9 ps, ECO revision | `make check-hierarchy-skew` | met |
+| static IR drop | 0.8% in each partition, 2.2% at the top | quadrant 0.33%, address/tag 0.65%, top 2.10% in both revisions | sign-off ir check | met, at the larger SRAM power below |
+| DRC and LVS | no marker, no open or short | clean at every level and in both revisions | sign-off drc and lvs checks | met |
+| throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, every sign-off run | met |
+| hit latency | at most 12 cycles | 10 (asserted by the bench) | bench run `test=workload` | met |
+| data-bank conflict cost | as the interface specification states | every case of `test=layout` exact | run record Conflict throughput | met |
+| coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage check | met |
+| mutants | 26 of 30, 14 of 20 in control | quadrant 27 and 18, address/tag 27 and 18, top 29 and 18 | sign-off mutants check | met |
+| review fixes taken out | the bench fails on each | 10 of 10 faults caught (R1, R2, R4, R5, S1, S4, S5); S2 and S3 not reachable by the bench | sign-off faults check of the top | met, S2 and S3 on the model runs |
+| request queue depth | 4 to 12, one quad per cycle | 8 | run record Queue depth | chosen |
+| cells as placed | about 111,000 | 116,200 placed (4 x 16,154 + 27,712 + 23,872), 130,772 routed (4 x 18,533 + 29,641 + 26,999); release 1.0.1 placed 120,917 | `make cell-kinds` on the placed and final DEFs | 5% over at placement, all of it in the top, which places 23,872 cells against 11,000; its synthesized cells alone are 17,380 (run records *Cell counts by kind*, *Area recovery of the top*) |
+| SLVT share | at most 32% of cells | 5.5% of all cells as routed (address/tag 24.2%, ECO revision of the top 2.4%, other levels 0%) | `checks/slvt_share.py` on the final DEFs | met |
+| utilization | quadrant 53%, address/tag 52% | routed 54.0% and 54.4% | `make check-utilization` on the final DEFs | met |
+| plain top channels | at most 12 um | 8.316 um (column to quadrant 0) | `make check-channels` | met |
+| idle standard-cell power | at most 15% of full load | 3.3% in both revisions (base 1.744 mW idle against 53.481 mW) | `make check-idle-power` | met |
+| flat timing of the hierarchy | setup and hold at SS and FF, both modes | base setup +19.9 ps (func SS), hold +8.5 ps (func FF); ECO setup +5.4 ps (func SS), hold +8.5 ps (func FF); TNS 0 in all views | `make check-flat-timing` | met |
+| scan shift through every chain | every chain shifts | all 14 chains of the hierarchy, 29,558 flops, on the sign-off netlists of both revisions; quadrant and address/tag chains alone too | `make check-scan`, `check-scan-addr-tag`, `check-scan-hierarchy` | met |
+| miss handling model check | both models pass | pass, 2.6 million states | `make model` | met |
+| constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | met |
+| ECO revision (quad in to the north edge) | signs off with the frozen clock tree, budgets 500 and 550 ps, at most 3% of the top's cells added or moved | SIGNOFF PASS; frozen logic, clock tree, outline and other pins unchanged; 152 cells added and 134 moved (1.1%); every quad-in and texels-out port held to 500 and 550 ps | release sign-off, `make check-eco-budgets` | met |
 
 ## Release 1.0.1
 
@@ -45,59 +96,16 @@ RTL freeze).
   two commits (run record *Release 1.0*). Release 1.0.1 is commit b4d40ae. Earlier versions of
   this file named tags v1.0 and v1.0.1 for them, but the repository keeps no tags.
 
-| target | limit | measured | source | state |
-|---|---|---|---|---|
-| core clock after routing, every level | setup and hold slack not negative at SS and FF, both modes | quadrant +42.0 / +14.8 ps, address/tag +18.1 / +9.9 ps, top +5.7 / +12.7 ps, ECO revision +5.1 / +7.7 ps | sign-off slack check | met |
-| skew at the port registers | within 50 ps of the mean | quadrant 19.7 ps, address/tag 19.8 ps, top 23.5 ps, ECO revision 23.4 ps | sign-off clocks check | met |
-| skew across the hierarchy | at most 100 ps | 67.4 ps at SS, 59.0 ps at FF, both revisions | `make check-hierarchy-skew` | met |
-| static IR drop | 0.8% in each partition, 2.2% at the top | quadrant 0.33%, address/tag 0.65%, top 2.10% on VDD and 2.06% on VSS in both revisions | sign-off ir check | met, at the larger SRAM power below |
-| DRC and LVS | no marker, no open or short | clean at every level and in both revisions | sign-off drc and lvs checks | met |
-| throughput, conflict-free all-hit stream | at least 1.0 quad per cycle | 1.000 | bench run `test=workload`, every sign-off run | met |
-| hit latency | at most 12 cycles | 10 (asserted by the bench) | bench run `test=workload` | met |
-| data-bank conflict cost | as the interface specification states | every case of `test=layout` exact | run record Conflict throughput | met |
-| coverage | 90% of lines and branches | 100% and 100% at every level | sign-off coverage check | met |
-| mutants | 26 of 30, 14 of 20 in control | quadrant 27 and 18, address/tag 27 and 18, top 29 and 18 | sign-off mutants check | met |
-| review fixes taken out | the bench fails on each | 10 of 10 faults caught (R1, R2, R4, R5, S1, S4, S5); S2 and S3 not reachable by the bench | sign-off faults check of the top | met, S2 and S3 on the model runs |
-| request queue depth | 4 to 12, one quad per cycle | 8 | run record Queue depth | chosen |
-| cells as placed | about 111,000 | 120,917 placed (4 x 16,154 + 27,712 + 28,589), 145,168 routed (4 x 18,533 + 29,641 + 41,395) | `checks/slvt_share.py` on the placed DEFs | 9% over at placement, all of it in the top, which places 28,589 cells against 11,000, 9,909 repair and 1,300 port buffers among them (run record *Cell counts by kind*) |
-| SLVT share | at most 32% of cells | 4.9% of all cells as routed (address/tag 24.2%, other levels 0%) | `checks/slvt_share.py` on the final DEFs | met |
-| utilization | quadrant 53%, address/tag 52% | routed 54.0% and 54.4% | `make check-utilization` on the final DEFs | met |
-| plain top channels | at most 12 um | 8.316 um (column to quadrant 0) | `make check-channels` | met |
-| idle standard-cell power | at most 15% of full load | 3.0% in both revisions (base 1.647 mW idle against 54.403 mW) | `make check-idle-power` | met |
-| flat timing of the hierarchy | setup and hold at SS and FF, both modes | base setup +8.8 ps (func SS), hold +9.9 ps (func FF); ECO setup +6.5 ps, hold +5.9 ps (func SS); TNS 0 in all views | `make check-flat-timing` | met |
-| scan shift through every chain | every chain shifts | all 14 chains of the hierarchy, 29,558 flops, on the sign-off netlists of both revisions; quadrant and address/tag chains alone too | `make check-scan`, `check-scan-addr-tag`, `check-scan-hierarchy` | met |
-| miss handling model check | both models pass | pass, 2.6 million states | `make model` | met |
-| constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | met |
-| ECO revision (quad in to the north edge) | signs off with the frozen clock tree, budgets 500 and 550 ps, at most 3% of the top's cells added or moved | SIGNOFF PASS; frozen logic, clock tree, outline and other pins unchanged; 1,054 cells added and 132 moved (2.9%); every quad-in and texels-out port held to 500 and 550 ps | release sign-off, `make check-eco-budgets` | met |
-
 ## Area recovery of the top
 
-Release 1.0.1 routed 41,395 cells in the top, 23,988 of them buffers. The layout of the top now
-takes most of them out at their causes (run record *Area recovery of the top*): the router's
-repair no longer buffers nets into and over the partitions against crosstalk and pads no hold
-ends that meet its margin, the quad-in queue is clocked ahead of the mean, the scan chains are
-put in order by clock leaf after the tree, and every clock gate stays in LVT for the ECO
-revision. The RTL and the partitions are unchanged. The figures below are from commit 3acb763:
-the flow's layouts in the working build, and partial sign-off runs of both revisions (placement,
-routing, power, slack, clocks, electrical and, for the ECO revision, frozen). The whole
-sign-off and the release of this commit have not run yet, so release 1.0.1 stays the released
-design.
-
-| figure | release 1.0.1 | commit 3acb763 | target |
-|---|---|---|---|
-| `tl1_top` cell area (sign-off) | 5,221.6 um2 | 4,150.3 um2 | at most 4,700 |
-| `tl1_top-eco` cell area (sign-off) | 5,253.1 um2 | 4,148.1 um2 | at most 4,730 |
-| the top's hold buffers, routed (`make cell-kinds`) | 7,446 | 2,637 | at most 3,700 |
-| the top's routed cells | 41,395 | 26,999 | |
-| `tl1_top` power (sign-off) | 256.01 mW | 254.48 mW | not higher |
-| setup / hold, base revision (sign-off) | +5.7 / +12.7 ps | +22.3 / +8.5 ps | at least +5.0 |
-| setup / hold, ECO revision (sign-off) | +5.1 / +7.7 ps | +13.3 / +8.5 ps | at least +5.0 |
-| ECO cells added and moved | 1,054 and 132 | 152 and 134 (1.1%) | at most 3% |
-| cells of the hierarchy as placed | 120,917 | 116,200 | about 111,000 |
-
-Not yet measured on this commit: full-load standard-cell power of the hierarchy, flat timing,
-skew across the hierarchy and the other own checks, DRC, LVS and IR drop. They run in `make
-release`.
+Release 1.0.1 routed 41,395 cells in the top, 23,988 of them buffers. Release 1.1 takes most of
+them out at their causes (run record *Area recovery of the top*): the router's repair no longer
+buffers nets into and over the partitions against crosstalk and pads no hold ends that meet its
+margin, the quad-in queue is clocked ahead of the mean, the scan chains are put in order by
+clock leaf after the tree, and every clock gate stays in LVT for the ECO revision, whose repair
+now sizes cells rather than buffering. The RTL and the partitions are unchanged. Partial
+sign-off runs of the working build at commit 3acb763 gave the same figures as the release, whose
+top layouts are the same DEFs byte for byte.
 
 ## What is open
 
@@ -115,12 +123,11 @@ release`.
   offset between the macro and the chip's bump map, which the specification fixes.
 - The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5,
   caused by the M5 and M6 straps every 2.7 um, which detailed routing clears.
-- The top places 28,589 cells in release 1.0.1 and 23,872 at commit 3acb763 against its estimate
+- The top places 28,589 cells in release 1.0.1 and 23,872 in release 1.1 against its estimate
   of 11,000. Its synthesized logic and flops alone come to 17,380 (run record *Cell counts by
   kind*). Of the buffers left, the fill inputs keep one delay cell a bit (2,075), the fill words
   keep 2,085 repair buffers for slew on their long wires, and the gather bits 1,924 (run record
   *Area recovery of the top*, section What is left).
-- The area recovery (commit 3acb763) has not had a whole sign-off run or a release yet.
 
 ## Building and testing
 
@@ -128,7 +135,7 @@ The CI test command is `make test`. It runs, for every level side by side, `sign
 lock,design,bench,coverage,mutants` (the testbench on RTL, coverage and the drawn mutants), and
 beside them synthesis of every level, the quadrant through placement with its placed netlist
 proved equal to the RTL, the project's own checks, and `signoff run --early` at every level. On a
-clean clone of commit b4d40ae it took 16 min 15 s on 15 cores.
+clean clone of commit dc421d8 it took 18 min 56 s on 15 cores, beside the partitions' release sign-off.
 
 Other targets:
 
