@@ -206,14 +206,14 @@ registers on these interfaces to them:
      - ``clk``, early / late
      - ``pclk``, early / late
    * - SS
-     - 424 / 504 ps
-     - 85 / 104 ps
+     - 425 / 494 ps
+     - 75 / 94 ps
    * - FF
-     - 247 / 294 ps
-     - 45 / 54 ps
+     - 244 / 286 ps
+     - 39 / 49 ps
 
-The ECO revision's arrivals differ from these by 3 ps at most (run record *Timing models of the
-top*).
+These are the arrivals of release 1.1. The ECO revision's differ from them by 4.4 ps at most
+(run record *Timing models of the top*, section Release 1.1).
 
 Timing models
 -------------
@@ -225,18 +225,20 @@ sign-off constraints, so the chip should take its own derate off the macro's cel
 counting it twice.
 
 We compared the slow and fast models of both revisions with flat timing of the whole hierarchy
-at every port, setup and hold at both corners, on the views and layouts of the release run
-(run record *Timing models of the top*). Every port reads within 1.2 ps of flat timing or
-harsher in the base revision and within 1.4 ps in the ECO revision (``quad_in_base[13]`` in hold
-at FF), except these:
+at every port, setup and hold at both corners, on the views and layouts of the release 1.1 run
+(run record *Timing models of the top*, section Release 1.1). Every port reads within 1.2 ps of
+flat timing or harsher in both revisions (``quad_in_v[63]`` in hold at FF, ECO revision), except
+these:
 
-- ``scan_in[5]`` reads up to 6.7 ps kinder in hold. It enters a quadrant's chain, and the model
-  holds the quadrant's own model where flat timing holds its netlist.
-- ``rst_n`` and ``presetn`` under ``set_max_delay -ignore_clock_latency`` read up to 74 ps
+- ``scan_in[0]`` to ``scan_in[9]`` read 2.4 to 8.3 ps kinder in hold (``scan_in[3]`` at SS).
+  They enter the partitions' chains, and the model holds each partition's own model, whose
+  arcs are nominal, where flat timing holds its netlist with the derate. Their hold slack in
+  flat timing is at least 39 ps.
+- ``rst_n`` and ``presetn`` under ``set_max_delay -ignore_clock_latency`` read up to 62 ps
   kinder, because the model folds the clock latency into their checks. Flat timing leaves them
-  924 ps.
+  925 ps.
 
-Outputs other than APB's read 6 to 39 ps harsher than flat timing, which credits the clock tree
+Outputs other than APB's read 3 to 50 ps harsher than flat timing, which credits the clock tree
 that the macro's reference register shares with the launching register. The chip's registers
 share no tree inside the macro, so the model's figure is the one to use.
 
@@ -342,12 +344,11 @@ Open items
 
 - The ECO revision waits for the multiprocessor owner's approval. Until then the chip takes the
   base revision.
-- The ECO revision's hand-off needs its whole sign-off run, whose parasitics its timing models
-  are written from.
-- In flat timing of the ECO revision, hold at SS reads -4.1 ps from ``quad_in_v[47]`` into the
-  quad-in queue.
+- The ECO revision has the thinnest flat timing margin of the hierarchy, setup +5.4 ps at SS
+  from ``texel_out_ready`` (release 1.1).
 - The partitions' timing models carry nominal clock tree and clock-to-output arcs. The top was
   signed off on them, and flat timing of the hierarchy covers those paths.
-- The timing models differ from flat timing at ``scan_in[5]`` and at the resets, as given above,
+- The timing models differ from flat timing at the scan inputs into the partitions' chains and
+  at the resets, as given above,
   and the typical models and shift mode are not compared.
 - The power figures of a copy and of 128 copies are estimates.

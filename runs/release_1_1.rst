@@ -173,6 +173,17 @@ Targets
      - 116,200
      - about 111,000
 
+Timing models
+-------------
+
+After the run, the top's slow and fast models of both revisions were compared with flat
+timing of the hierarchy at every port, on this run's outputs (run record *Timing models of the
+top*, section Release 1.1). Every interface reads within 1.2 ps of flat timing or harsher,
+except the ten scan inputs into the partitions' chains (2.4 to 8.3 ps kinder in hold, with at
+least 39 ps of hold slack) and the resets under their maximum delay (up to 62 ps kinder). Every
+partition and top view carries its own corner's delays: the median clock-to-output delay of the
+quadrant's views is 339.7 ps slow and 184.2 ps fast.
+
 What was not checked
 --------------------
 

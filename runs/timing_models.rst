@@ -6,9 +6,9 @@ layout at any port. We compared the slow and fast models of both revisions with 
 the whole hierarchy, port by port, in functional mode. The first models read up to 29 ps kinder
 at an output and 19 ps kinder at an input. The top's views are now written by
 ``flow/scripts/write_top_views.tcl``, and with it every interface reads within 1.4 ps of flat
-timing or harsher, except one scan input and the two resets, which the integration notes
-list. The comparison was last made on the views and layouts of the release 1.0.1 run (run
-record *Release 1.0.1*).
+timing or harsher, except the scan inputs into the partitions' chains and the two resets, which
+the integration notes list. The comparison was last made on the views and layouts of the
+release 1.1 run of commit dc421d8 (section Release 1.1 below), where the bound is 1.2 ps.
 
 Method
 ------
@@ -436,36 +436,311 @@ model over both. In setup at FF and hold at SS the quad-in inputs read at most 1
 (``quad_in_v[33]``), ``scan_in[5]`` 6.7 ps and the resets as in the base. The worst quad-in hold
 is 5.9 ps at SS in flat timing and 5.6 ps in the model.
 
+Release 1.1
+-----------
+
+Release 1.1 took most of the top's buffers out and laid the top out again, so the comparison
+was repeated on the outputs of its release run (commit dc421d8, run record *Release 1.1*): flat
+timing on the sign-off netlists and parasitics of all three levels, and the slow and fast
+models that its ``make handoff`` wrote for each revision. The method, the wrapper and the
+sessions are those of the sections above. Flat timing reads the same worst setup as the
+project's own flat timing check of that run, +19.9 ps in the base (``quad_in_u`` into the
+quad-in queue) and +5.4 ps in the ECO revision (``texel_out_ready``).
+
+.. list-table:: Reference arrivals in flat timing, release 1.1 (ps)
+   :header-rows: 1
+
+   * - revision, corner
+     - ``clk`` early / late
+     - ``pclk`` early / late
+   * - base, SS
+     - 424.7 / 493.5
+     - 74.9 / 93.9
+   * - base, FF
+     - 243.9 / 286.1
+     - 39.2 / 48.6
+   * - ECO, SS
+     - 420.4 / 497.9
+     - 74.8 / 93.8
+   * - ECO, FF
+     - 243.8 / 286.3
+     - 39.2 / 48.6
+
+.. list-table:: Base revision, release 1.1 (ps)
+   :header-rows: 1
+
+   * - interface
+     - setup flat
+     - model
+     - hold flat
+     - model
+     - kinder at a port
+   * - quad in, inputs
+     - 19.9
+     - 20.0
+     - 21.1
+     - 20.9
+     - 0.2 (``quad_in_u[31]``, setup at SS)
+   * - ``quad_in_ready``
+     - 252.1
+     - 240.4
+     - 42.8
+     - 36.5
+     - -6.3
+   * - ``texel_out_ready``
+     - 30.1
+     - 29.6
+     - 28.3
+     - 28.7
+     - 0.3
+   * - texels out, outputs
+     - 188.2
+     - 169.5
+     - 17.2
+     - 6.3
+     - -10.6
+   * - ``line_req_ready``
+     - 242.3
+     - 242.5
+     - 17.9
+     - 17.8
+     - 0.2
+   * - line request, outputs
+     - 213.5
+     - 189.1
+     - 38.2
+     - 27.6
+     - -10.6
+   * - fill, inputs
+     - 160.7
+     - 160.9
+     - 12.1
+     - 11.9
+     - 0.2
+   * - ``fill_ready``
+     - 197.4
+     - 173.0
+     - 83.6
+     - 73.0
+     - -10.6
+   * - APB, inputs
+     - 4,798.8
+     - 4,799.6
+     - 20.2
+     - 18.9
+     - 0.9
+   * - APB, outputs
+     - 5,288.2
+     - 5,286.7
+     - 35.9
+     - 29.2
+     - 0.9
+   * - scan, ``clk`` inputs
+     - 133.0
+     - 127.2
+     - 26.4
+     - 26.2
+     - 7.4 (``scan_in[3]``)
+   * - scan, ``clk`` outputs
+     - 86.9
+     - 64.0
+     - 30.6
+     - 22.2
+     - -6.3
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - 9,436.8
+     - 9,417.1
+     - 16.7
+     - 15.4
+     - 0.9
+
+.. list-table:: ECO revision, release 1.1 (ps)
+   :header-rows: 1
+
+   * - interface
+     - setup flat
+     - model
+     - hold flat
+     - model
+     - kinder at a port
+   * - quad in, inputs
+     - 23.6
+     - 23.6
+     - 20.6
+     - 20.4
+     - 1.2 (``quad_in_v[63]``, hold at FF)
+   * - ``quad_in_ready``
+     - 126.8
+     - 109.2
+     - 53.1
+     - 46.6
+     - -6.6
+   * - ``texel_out_ready``
+     - 5.4
+     - 5.2
+     - 10.8
+     - 11.0
+     - 0.2
+   * - texels out, outputs
+     - 76.7
+     - 64.7
+     - 25.2
+     - 6.1
+     - -10.6
+   * - ``line_req_ready``
+     - 237.9
+     - 238.0
+     - 17.8
+     - 17.6
+     - 0.2
+   * - line request, outputs
+     - 196.5
+     - 184.8
+     - 38.0
+     - 27.4
+     - -10.6
+   * - fill, inputs
+     - 156.3
+     - 156.5
+     - 11.9
+     - 11.7
+     - 0.2
+   * - ``fill_ready``
+     - 180.4
+     - 168.6
+     - 83.4
+     - 72.8
+     - -10.6
+   * - APB, inputs
+     - 4,798.1
+     - 4,798.9
+     - 20.2
+     - 18.9
+     - 0.9
+   * - APB, outputs
+     - 5,290.5
+     - 5,289.0
+     - 35.9
+     - 29.2
+     - 0.9
+   * - scan, ``clk`` inputs
+     - 128.6
+     - 122.8
+     - 25.7
+     - 25.6
+     - 7.4 (``scan_in[3]``)
+   * - scan, ``clk`` outputs
+     - 69.9
+     - 59.6
+     - 30.4
+     - 22.0
+     - -6.3
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - 9,437.1
+     - 9,417.1
+     - 16.5
+     - 15.3
+     - 0.9
+
+Setup is at SS and hold at FF, and the last column is the most that one port reads kinder in the
+model over both. Setup at FF and hold at SS give no larger figure, except at ``scan_in[3]`` and
+the resets below. The quad-in inputs read at most 1.1 ps kinder there (``quad_in_v[54]``, ECO revision, hold at SS), and the worst quad-in hold at
+SS is 29.3 ps flat and 29.0 ps in the model in the base, 17.0 and 16.7 ps in the ECO revision.
+
+Every interface reads within 1.2 ps of flat timing or harsher, with two exceptions, which are
+the same in both revisions:
+
+- The ten scan inputs that enter a partition's chain (``scan_in[0]`` to ``scan_in[9]``) read
+  2.4 to 8.3 ps kinder in hold, at most at ``scan_in[3]`` (7.4 ps at FF, 8.3 ps at SS). Their
+  hold slack in flat timing is at least 39.1 ps at FF and 98.0 ps at SS. In release 1.0.1 the
+  same ten inputs read 2.4 to 6.7 ps kinder, and the records named only the largest
+  (``scan_in[5]``). The four scan inputs into the top's own flops agree within 1.3 ps.
+- ``rst_n`` and ``presetn`` read up to 62.4 ps kinder under their maximum delay (``rst_n`` at
+  SS), for the reason given below. Flat timing gives them 925.3 ps at SS.
+
+Outputs read harsher in the model: 6.2 to 24.8 ps at the functional interfaces, up to 49.9 ps at
+the scan outputs, and up to 20.5 ps at the APB outputs, where ``apb_pready`` and
+``apb_pslverr`` read 0.9 ps kinder in hold. The
+reconvergence credit of the worst flat path at SS in the base is 11.38 ps at ``quad_in_ready``,
+18.08 ps at the texels out and 23.99 ps at line request and ``fill_ready``, against a model that
+reads 11.7, 18.7 and 24.4 ps harsher there.
+
+Corner of each view
+-------------------
+
+Each view must carry the delays of its own corner, since a fast view written with the slow
+delays loaded would hide hold misses at the top. Every partition and top view is written in a
+session with one corner loaded (``flow/flow.mk``, ``flow/handoff.mk``). We read this back from
+the views of the release 1.1 run: the median clock-to-output delay at the smallest table entry,
+over every rising-edge arc of a view, is the following.
+
+.. list-table:: Median clock-to-output delay at the first table entry, release 1.1 (ps)
+   :header-rows: 1
+
+   * - view
+     - arcs
+     - slow
+     - typical
+     - fast
+   * - ``tl1_quadrant``, flow and hand-off
+     - 2,090
+     - 339.7
+     - 240.2
+     - 184.2
+   * - ``tl1_addr_tag``, flow and hand-off
+     - 1,218
+     - 392.9
+     - 278.0
+     - 214.5
+   * - ``tl1_top``, base
+     - 2,260
+     - 576.4
+     - 411.0
+     - 315.4
+   * - ``tl1_top``, ECO revision
+     - 2,260
+     - 576.7
+     - 411.2
+     - 315.4
+
+The slow figure is 1.8 times the fast one in every view, so no fast view carries slow delays.
+The flow's and the hand-off's partition views are the same files in content.
+
 What remains
 ------------
 
+The figures in this section are those of release 1.1 (section Release 1.1).
+
 - Outputs read harsher in the model by the reconvergence credit that flat timing takes between
   its reference register and the launching register, which share the top's clock tree. The
-  difference matches the credit of the worst flat path to within 0.8 ps. At SS, the model
-  reads 37.2, 23.7 and 13.7 ps harsher than these base paths:
+  difference matches the credit of the worst flat path to within 0.7 ps. At SS the model reads
+  18.7, 24.4 and 11.7 ps harsher than these base paths:
 
   ::
 
-      Endpoint: texel_out_data[129] (output port clocked by clk)
-        36.53 1430.87   clock reconvergence pessimism
-      Endpoint: line_req_valid (output port clocked by clk)
-        22.94 1417.28   clock reconvergence pessimism
+      Endpoint: texel_out_valid (output port clocked by clk)
+        18.08 1412.82   clock reconvergence pessimism
+      Endpoint: line_req_addr[15] (output port clocked by clk)
+        23.99 1418.73   clock reconvergence pessimism
       Endpoint: quad_in_ready (output port clocked by clk)
-        13.06 1407.40   clock reconvergence pessimism
+        11.38 1406.12   clock reconvergence pessimism
 
   The chip's registers share no tree with the macro's inside, so the model is the fair
   reading here.
-- ``scan_in[5]`` runs into a quadrant's chain. The top's model holds the quadrant's own model,
-  and flat timing the quadrant's netlist, where hold reads 5.6 ps (FF) and 6.7 ps (SS) worse.
-  The worst ``scan_in`` hold of the interface agrees within 0.3 ps.
+- ``scan_in[0]`` to ``scan_in[9]`` run into the partitions' chains. The top's model holds each
+  partition's own model, whose arcs are nominal, and flat timing the partition's netlist with
+  the 5% derate, where hold reads up to 7.4 ps (FF) and 8.3 ps (SS) worse. The worst
+  ``scan_in`` hold of the interface (``scan_in[10]``, into the top's quad-in queue) agrees
+  within 0.3 ps.
 - ``rst_n`` and ``presetn`` are bounded by ``set_max_delay 1000 -ignore_clock_latency``. The
   model folds the clock latency into their setup checks, so the same bound on the model reads
-  up to 73.9 ps kinder (``presetn`` at SS). Flat timing gives them 924.2 ps.
+  up to 62.4 ps kinder (``rst_n`` at SS). Flat timing gives them 925.3 ps.
 - The model writer warns that it leaves out exceptions given with ``-through`` or ``-to``. In
   the views' constraints these are the ``clk`` and ``pclk`` crossings, which stay inside the
   macro, and the flow's 5 ns bound from ``scan_en`` into ``pclk``, which sign-off does not use.
-  The multicycle on ``scan_en`` is not in the model either: its setup check reads 1,446 ps at
-  SS, which only shift mode's 10 ns period meets.
+  The multicycle on ``scan_en`` is not in the model either. Its setup check read 1,446 ps at
+  SS on the models of release 1.0.1, which only shift mode's 10 ns period meets, and it was
+  not read again on release 1.1, since the functional comparison holds ``scan_en`` constant.
 
 Pins by edge
 ------------
@@ -504,9 +779,8 @@ Not checked
 
 - The typical models and shift mode were not compared.
 - No make target repeats this comparison. The wrapper, the per-port sessions and the tables
-  were run by hand.
-- The hand-off folders hold models from the earlier rule until ``make handoff`` writes them
-  again, which for the ECO needs its whole sign-off output.
-- In the same sessions, flat timing of the ECO reads hold -4.1 ps at SS from ``quad_in_v[47]``
-  into the quad-in queue, as the own flat timing check of the ECO does. This is a finding on
-  the layout, not on the models.
+  were run by hand, last on the outputs of the release 1.1 run.
+- In the first sessions, on the ECO layout of commit a619188, flat timing of the ECO read
+  hold -4.1 ps at SS from ``quad_in_v[47]`` into the quad-in queue, as the own flat timing
+  check of the ECO did. This was a finding on that layout, not on the models. On release 1.1
+  the worst quad-in hold of the ECO revision is +17.0 ps at SS and +20.6 ps at FF.

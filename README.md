@@ -116,9 +116,12 @@ top layouts are the same DEFs byte for byte.
   the fill buffer rules (review findings S2 and S3) pass the bench with or without them, and
   only the model runs show them to be needed. Their fault patches stay out of the sign-off
   configuration (run record *Mutants*, section Held fill words).
-- The top's timing models read up to 1.4 ps kinder than flat timing at an interface port
-  (ECO revision, `quad_in_base[13]` in hold), 6.7 ps at `scan_in[5]`, and up to 74 ps at the
-  resets under their maximum delay (run record *Timing models of the top*).
+- On the views and layouts of release 1.1, the top's timing models read up to 1.2 ps kinder
+  than flat timing at an interface port (ECO revision, `quad_in_v[63]` in hold), 2.4 to 8.3 ps
+  kinder in hold at the ten scan inputs into the partitions' chains, whose own models keep
+  nominal arcs, and up to 62 ps at the resets under their maximum delay (run record *Timing
+  models of the top*, section Release 1.1). Every view was read back to carry its own corner's
+  delays.
 - The top's IR drop meets its 2.2% share by 0.10% of the supply (0.7 mV). It depends on the
   offset between the macro and the chip's bump map, which the specification fixes.
 - The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5,
