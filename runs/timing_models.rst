@@ -444,7 +444,7 @@ was repeated on the outputs of its release run (commit dc421d8, run record *Rele
 timing on the sign-off netlists and parasitics of all three levels, and the slow and fast
 models that its ``make handoff`` wrote for each revision. The method, the wrapper and the
 sessions are those of the sections above. Flat timing reads the same worst setup as the
-project's own flat timing check of that run, +19.9 ps in the base (``quad_in_u`` into the
+project's own flat timing check of that run, +19.9 ps in the base (``quad_in_valid`` into the
 quad-in queue) and +5.4 ps in the ECO revision (``texel_out_ready``).
 
 .. list-table:: Reference arrivals in flat timing, release 1.1 (ps)
@@ -644,8 +644,9 @@ quad-in queue) and +5.4 ps in the ECO revision (``texel_out_ready``).
 
 Setup is at SS and hold at FF, and the last column is the most that one port reads kinder in the
 model over both. Setup at FF and hold at SS give no larger figure, except at ``scan_in[3]`` and
-the resets below. The quad-in inputs read at most 1.1 ps kinder there (``quad_in_v[54]``, ECO revision, hold at SS), and the worst quad-in hold at
-SS is 29.3 ps flat and 29.0 ps in the model in the base, 17.0 and 16.7 ps in the ECO revision.
+the resets below. The quad-in inputs read at most 1.1 ps kinder there (``quad_in_v[54]``, ECO
+revision, hold at SS), and the worst quad-in hold at SS is 29.3 ps flat and 29.0 ps in the
+model in the base, 17.0 and 16.7 ps in the ECO revision.
 
 Every interface reads within 1.2 ps of flat timing or harsher, with two exceptions, which are
 the same in both revisions:
@@ -660,10 +661,9 @@ the same in both revisions:
 
 Outputs read harsher in the model: 6.2 to 24.8 ps at the functional interfaces, up to 49.9 ps at
 the scan outputs, and up to 20.5 ps at the APB outputs, where ``apb_pready`` and
-``apb_pslverr`` read 0.9 ps kinder in hold. The
-reconvergence credit of the worst flat path at SS in the base is 11.38 ps at ``quad_in_ready``,
-18.08 ps at the texels out and 23.99 ps at line request and ``fill_ready``, against a model that
-reads 11.7, 18.7 and 24.4 ps harsher there.
+``apb_pslverr`` read 0.9 ps kinder in hold. The reconvergence credit of the worst flat path at
+SS in the base is 11.38 ps at ``quad_in_ready``, 18.08 ps at the texels out and 23.99 ps at line
+request and ``fill_ready``, against a model that reads 11.7, 18.7 and 24.4 ps harsher there.
 
 Corner of each view
 -------------------
