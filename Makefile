@@ -114,11 +114,14 @@ signoff-checks-eco: | signoff-tl1_quadrant signoff-tl1_addr_tag signoff-tl1_top_
 	$(MAKE) -k own-checks-layout REVISION=eco
 
 # RELEASE
-# Every configuration with the release bars, and then the hand-off views of both revisions.
+# Every configuration with the release bars, then the hand-off views of both revisions, and the
+# top's timing models of each revision against flat timing.
 .PHONY: release
 release:
 	+$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	+$(MAKE) --no-print-directory handoff
+	+$(MAKE) --no-print-directory check-timing-models REVISION=base
+	+$(MAKE) --no-print-directory check-timing-models REVISION=eco
 
 early: $(foreach level,$(LEVELS),early-$(level))
 

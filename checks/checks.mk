@@ -178,6 +178,33 @@ $(POWER_DIR)/%_pins.saif: $(POWER_DIR)/%_nets.saif $(FINAL_NETLISTS) checks/idle
 check-idle-power: $(POWER_DIR)/load.tsv $(POWER_DIR)/idle.tsv
 	python3 checks/idle_power.py judge --limit $(POWER_LIMIT) $(POWER_DIR) | tee $(POWER_DIR)/summary.log
 
+# TIMING MODELS OF THE TOP
+# Each hand-off model of the revision's top, as the only cell of a wrapper under the top's own
+# functional constraints, against the functional sessions of the flat timing, port by port. A
+# model may read a port at most MODEL_TOLERANCE kinder, a fifth of the hold uncertainty. Hold at
+# the scan inputs of the partitions' chains is shown and not judged, since the partitions' own
+# models keep nominal delay arcs, and so is setup at the resets, whose bound ignores the clock
+# latency that a model folds into its checks (run record Timing models of the top).
+MODEL_DIR = $(LAYOUT_CHECKS_DIR)/timing_models
+MODEL_CORNERS = SS FF
+MODEL_TOLERANCE = 1.6
+MODEL_UNJUDGED = hold:scan_in\[[0-9]\] setup:rst_n setup:presetn
+MODEL_REFERENCE_CELL = DFFHQNx1_ASAP7_75t_R
+MODEL_TOP_SDC = $(if $(filter eco,$(REVISION)),constraints/tl1_top_eco.func.sdc,constraints/tl1_top.func.sdc)
+model_lib = $(HANDOFF_DIR)/$(REVISION)/tl1_top/tl1_top_$(if $(filter SS,$1),slow,fast).lib
+model_inputs = checks/timing_models.tcl $(MODEL_DIR)/wrapper_$1.v $(call model_lib,$1) $(FLAT_DIR)/func_$1.tsv \
+	$(MODEL_TOP_SDC) $(TOP_SOURCED_SDC) $(call kit_libs,$1)
+
+.PHONY: check-timing-models
+check-timing-models: $(MODEL_CORNERS:%=$(MODEL_DIR)/func_%.ports.tsv)
+	python3 checks/timing_models.py judge --tolerance $(MODEL_TOLERANCE) $(foreach item,$(MODEL_UNJUDGED),--unjudged '$(item)') \
+	    $(FLAT_DIR) $(MODEL_DIR) $(MODEL_CORNERS:%=func_%) | tee $(MODEL_DIR)/summary.log
+
+$(MODEL_DIR)/wrapper_%.v: $$(call model_lib,$$*) checks/timing_models.py
+	mkdir -p $(@D)
+	python3 checks/timing_models.py wrapper --lib $< --cell tl1_top --top tl1_top_model \
+	    $(foreach clock,clk pclk,--register $(MODEL_REFERENCE_CELL):$(clock)) $@
+
 # ECO PORT BUDGETS
 # The ECO's budgets of quad in and texels out, held on the constraints as sign-off read them.
 # Sign-off binds the first port entry that matches, which is the locked base limit, so its own

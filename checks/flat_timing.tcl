@@ -46,7 +46,7 @@ if { [catch {
   set top_spef [must_exist [setting FLAT_SPEF]]
   set paths [setting FLAT_PATHS]
   file mkdir [file dirname $out]
-  file delete -force $out.tsv
+  file delete -force $out.tsv $out.ports.tsv
 
   # DESIGN
   foreach lib [setting FLAT_LIBS] {
@@ -161,6 +161,33 @@ if { [catch {
   report_checks -path_delay min -group_path_count $paths -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 >> $out.rpt
   check_setup -verbose >> $out.rpt
+
+  # PORTS
+  # The worst setup and hold slack of each port, and the register that the port budgets count
+  # from, to compare with the top's timing models.
+  set ports_tsv [open $out.ports.tsv w]
+  puts $ports_tsv "view\t$mode\t$corner"
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set reference [at_mean_arrival $clock]
+    set index [lsearch -exact $reference -reference_pin]
+    if { $index < 0 } {
+      error "the port budgets of $clock count from no register"
+    }
+    set pin [lindex $reference [expr { $index + 1 }]]
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if { ![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]
+         || ![string is double -strict $early] || ![string is double -strict $late] } {
+      error "no arrival of $clock at [get_full_name $pin]: [string trim $text]"
+    }
+    puts $ports_tsv "reference\t$clock\t[get_full_name $pin]\t$early\t$late"
+  }
+  foreach direction {in out} ports [list [all_inputs -no_clocks] [all_outputs]] {
+    foreach port $ports {
+      puts $ports_tsv "port\t[get_full_name $port]\t$direction\t[get_property $port slack_max]\t[get_property $port slack_min]"
+    }
+  }
+  puts $ports_tsv "end"
+  close $ports_tsv
 
   # CLOCK ARRIVAL
   # The latency of the rising source edge at each register and SRAM clock pin of clk, early and

@@ -226,9 +226,11 @@ counting it twice.
 
 We compared the slow and fast models of both revisions with flat timing of the whole hierarchy
 at every port, setup and hold at both corners, on the views and layouts of the release 1.1 run
-(run record *Timing models of the top*, section Release 1.1). Every port reads within 1.2 ps of
-flat timing or harsher in both revisions (``quad_in_v[63]`` in hold at FF, ECO revision), except
-these:
+(run record *Timing models of the top*, section Release 1.1), and ``make check-timing-models``
+repeats the comparison for one revision, failing where a port reads more than 1.6 ps kinder in
+a model than in flat timing. Every port reads within 1.2 ps of flat timing or harsher in both
+revisions (``quad_in_v[63]`` in hold at FF, ECO revision), except these, which the check shows
+and does not judge:
 
 - ``scan_in[0]`` to ``scan_in[9]`` read 2.4 to 8.3 ps kinder in hold (``scan_in[3]`` at SS).
   They enter the partitions' chains, and the model holds each partition's own model, whose

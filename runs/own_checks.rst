@@ -892,3 +892,31 @@ quad-in port without a ``-max`` delay), and on a copy of the FF constraints with
 The flat timing hold miss of the ECO revision was repaired by the hold margin on quad in (run
 record *ECO revision of the top*). In release 1.0 every own layout check passes on both
 revisions (run record *Release 1.0*).
+
+Timing models of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-timing-models`` times each of the revision's hand-off models of the top in a
+wrapper under the top's own functional constraints, at SS and FF, and compares every port with
+the functional sessions of the flat timing. It fails where a model reads a port more than
+1.6 ps kinder than flat timing, where a port is timed in one of the two only, or where a session
+is missing or did not finish. It reads the hand-off views, so it runs after ``make handoff``, and
+``make release`` runs it for both revisions. Its method, the ports that it shows without judging
+and its figures on release 1.1 are in the run record *Timing models of the top*, section Make
+target.
+
+.. code-block:: text
+
+   $ make check-timing-models REVISION=eco
+   ...
+   timing models against flat timing, tolerance 1.6 ps, func_SS func_FF: PASS
+
+Given the slow model in place of the fast one, it fails at 2,379 ports:
+
+.. code-block:: text
+
+   $ make check-timing-models MODEL_CORNERS=FF MODEL_DIR=build/own_checks/timing_models_bad \
+       model_lib=build/handoff/base/tl1_top/tl1_top_slow.lib
+   FAULT func_FF: the model reads hold at quad_in_ready 302.0 ps kinder than flat timing (344.9 against 42.8 ps)
+   ...
+   timing models against flat timing, tolerance 1.6 ps, func_FF: FAIL

@@ -9,6 +9,8 @@ at an output and 19 ps kinder at an input. The top's views are now written by
 timing or harsher, except the scan inputs into the partitions' chains and the two resets, which
 the integration notes list. The comparison was last made on the views and layouts of the
 release 1.1 run of commit dc421d8 (section Release 1.1 below), where the bound is 1.2 ps.
+``make check-timing-models`` now repeats it for one revision, and ``make release`` runs it for
+both (section Make target).
 
 Method
 ------
@@ -774,12 +776,57 @@ Pins by edge
 
 Both abstracts obstruct M1 to M9 over the whole outline.
 
+Make target
+-----------
+
+The comparison was first run by hand. ``make check-timing-models REVISION=base`` or
+``REVISION=eco`` now repeats it on the revision's sign-off outputs and hand-off models.
+
+- The functional sessions of ``checks/flat_timing.tcl`` also write each port's setup and hold
+  slack and the register that the port budgets count from, with its early and late arrival
+  (``func_SS.ports.tsv`` and ``func_FF.ports.tsv``).
+- ``checks/timing_models.py wrapper`` writes a netlist from the model's Liberty file, with the
+  model as its cell and one stand-in register on each clock.
+- ``checks/timing_models.tcl`` times the wrapper, one corner a session, under the revision's own
+  functional constraints. The stand-in registers become the reference of the port budgets, and
+  each budget given from them is moved by the flat reference arrival, as in the method above.
+  The registers are then taken out, and the derate is taken off the model's cell.
+- ``checks/timing_models.py judge`` fails where a port reads more than 1.6 ps kinder in the model
+  (a fifth of the hold uncertainty), or is timed in one of the two only. Hold at
+  ``scan_in[0]`` to ``scan_in[9]`` and setup at the resets are shown and not judged, for the
+  reasons in section Release 1.1.
+
+We ran it, with the files of the commit that added it, on the outputs of the release 1.1 run of
+dc421d8. Flat timing gave the same figures as that run's own flat timing, and both revisions
+passed with the figures of section Release 1.1 to the tenth of a picosecond: the most that a
+judged port reads kinder is 1.2 ps (``quad_in_v[63]``, hold at FF, ECO revision) and 0.9 ps in
+the base (APB and ``scan_in[13]``).
+
+::
+
+    func FF hold (ps): interface, ports, worst flat, worst model, most kinder in the model at one port
+      quad in inputs         186      20.6      20.4     1.2  quad_in_v[63]
+      scan inputs             15      16.5      15.3     0.1  scan_in[12]  (not judged: 7.4 at scan_in[3])  (1 untimed in both)
+      texels out outputs    1037      25.2       6.1   -18.7  texel_out_data[128]
+    timing models against flat timing, tolerance 1.6 ps, func_SS func_FF: PASS
+
+To see the check fail, we gave it the slow model of the base in place of the fast one, which is
+what a fast view written with the slow corner loaded would look like. It failed with 2,379
+faults, 1,147 of them in hold. The outputs read up to 302 ps kinder in hold, the misses that such
+a view would hide at the chip:
+
+::
+
+    FAULT func_FF: the model reads hold at quad_in_ready 302.0 ps kinder than flat timing (344.9 against 42.8 ps)
+    timing models against flat timing, tolerance 1.6 ps, func_FF: FAIL
+
 Not checked
 -----------
 
-- The typical models and shift mode were not compared.
-- No make target repeats this comparison. The wrapper, the per-port sessions and the tables
-  were run by hand, last on the outputs of the release 1.1 run.
+- The figures of the sections before Make target come from the same method run by hand. The
+  make target reproduced those of section Release 1.1, and the earlier ones were not run again.
+- The check compares the top's models alone. The partitions' models are judged only through
+  the top's, and the typical models and shift mode are not compared.
 - In the first sessions, on the ECO layout of commit a619188, flat timing of the ECO read
   hold -4.1 ps at SS from ``quad_in_v[47]`` into the quad-in queue, as the own flat timing
   check of the ECO did. This was a finding on that layout, not on the models. On release 1.1

@@ -38,6 +38,9 @@ placed area (specification, section Outlines at RTL freeze).
   revisions and `make handoff`. The partitions' DEFs equal release 1.0.1's byte for byte.
 - Verdicts: `SIGNOFF PASS tl1_quadrant: 29 passed`, `SIGNOFF PASS tl1_addr_tag: 29 passed`,
   `SIGNOFF PASS tl1_top: 31 passed`, `SIGNOFF PASS tl1_top-eco: 31 passed`.
+- `make release` now ends with `make check-timing-models` for both revisions, which came after
+  release 1.1. Run on that release's outputs, it passes for both (run record *Timing models of
+  the top*, section Make target).
 
 | figure | release 1.0.1 | release 1.1 | target |
 |---|---|---|---|
@@ -121,7 +124,8 @@ top layouts are the same DEFs byte for byte.
   kinder in hold at the ten scan inputs into the partitions' chains, whose own models keep
   nominal arcs, and up to 62 ps at the resets under their maximum delay (run record *Timing
   models of the top*, section Release 1.1). Every view was read back to carry its own corner's
-  delays.
+  delays. `make check-timing-models` repeats the comparison and shows these ports without
+  judging them.
 - The top's IR drop meets its 2.2% share by 0.10% of the supply (0.7 mV). It depends on the
   offset between the macro and the chip's bump map, which the specification fixes.
 - The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5,
@@ -154,6 +158,9 @@ Other targets:
   manifest (integration notes, section Hand-off views).
 - `make final-tl1_top_eco`: the ECO revision's layout, made by `eco/tl1_top_eco.tcl` on a copy of
   the routed base top, and `make signoff-tl1_top_eco` its sign-off.
+- `make check-timing-models REVISION=base` or `REVISION=eco`: the top's hand-off timing models
+  against flat timing of the hierarchy, port by port, in functional mode at SS and FF. `make
+  release` runs it for both revisions after the hand-off views.
 - `make own-checks-layout REVISION=base` or `REVISION=eco`: flat timing, skew across the
   hierarchy, channels, utilization, idle power, the scan shift of the address/tag partition and
   of the whole hierarchy, and for the ECO revision its port budgets, on the outputs of the
