@@ -73,3 +73,11 @@ $(POWER_DIR)/%.tsv: $(POWER_DIR)/%_pins.saif $(POWER_INPUTS)
 	POWER_BLOCK_SPEFS="$(call block_spefs,$(POWER_CORNER))" POWER_NETLISTS="$(FINAL_NETLISTS)" \
 	POWER_LIBS="$(call kit_libs,$(POWER_CORNER))" \
 	$(PNR_TOOL) -exit checks/window_power.tcl > $(@D)/$*_power.log 2>&1 || { tail -n 20 $(@D)/$*_power.log; exit 1; }
+
+# TIMING MODEL SESSIONS
+# Each corner's model is timed in a layout tool session of its own, as flat timing is.
+$(MODEL_DIR)/func_%.ports.tsv: $$(call model_inputs,$$*)
+	MODEL_CORNER=$* MODEL_OUT=$(abspath $(@D)/func_$*) MODEL_FLAT_PORTS=$(FLAT_DIR)/func_$*.ports.tsv \
+	MODEL_CELL=tl1_top MODEL_TOP=tl1_top_model MODEL_LIB=$(call model_lib,$*) MODEL_WRAPPER=$(MODEL_DIR)/wrapper_$*.v \
+	MODEL_SDC=$(MODEL_TOP_SDC) MODEL_KIT_LIBS="$(call kit_libs,$*)" \
+	$(PNR_TOOL) -exit checks/timing_models.tcl > $(@D)/func_$*.log 2>&1 || { tail -n 20 $(@D)/func_$*.log; exit 1; }
