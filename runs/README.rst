@@ -602,8 +602,8 @@ detailed router's. Area is the die.
      - 17,069, 10,147, 108,279
 
 Pictures: ``tl1_quadrant_place.png`` and ``tl1_addr_tag_place.png`` (the placed partitions, pictures
-committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 3acb763) and
-``tl1_top_eco.png`` (the routed ECO revision of commit a619188), with the placer's estimate of
-routing demand at the top in ``top_timing_congestion.png`` (802c090), and the global router's
-demand in the quadrant in ``quadrant_cts_congestion.png`` (an uncommitted trial of the clock
-tree record).
+committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 3acb763, the same layout as
+release 1.1) and ``tl1_top_eco.png`` (the routed ECO revision of release 1.1, commit dc421d8), with
+the placer's estimate of routing demand at the top in ``top_timing_congestion.png`` (802c090), and
+the global router's demand in the quadrant in ``quadrant_cts_congestion.png`` (an uncommitted trial
+of the clock tree record).

@@ -127,9 +127,8 @@ global placement (horizontal / vertical). Between runs of one netlist it moves b
 Run 10 is the netlist of the current RTL, 17,376 cells from synthesis, of which 6,067 are
 flops, and 36,210 instances after placement, taps included.
 
-The placement of run 10 is in ``tl1_top_place.png`` and the placer's estimate of routing demand
-in ``top_timing_congestion.png``, made by ``make image-tl1_top`` and
-``make congestion-image-tl1_top``.
+The placer's estimate of routing demand of run 10 is in ``top_timing_congestion.png``, made by
+``make congestion-image-tl1_top``. Its placement picture was replaced by that of release 1.1.
 
 What the paths showed
 ---------------------
