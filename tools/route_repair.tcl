@@ -6,5 +6,6 @@
 # may ask for more setup margin than the default 5 ps.
 set_opt_config -area_per_period 20
 set setup_margin [expr { [info exists ::env(ROUTE_SETUP_MARGIN)] ? $::env(ROUTE_SETUP_MARGIN) : 5 }]
-repair_routed_timing -setup_margin $setup_margin -hold_margin 10 -all_gains \
+source $::env(HOLD_REPAIR_TCL)
+repair_routed_timing -setup_margin $setup_margin -hold_margin 10 -all_gains -hold_args $::hold_repair_args \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]

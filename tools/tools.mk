@@ -9,6 +9,9 @@ EQUIV_TOOL := eqcheck
 export ROUTE_REPAIR_TCL := $(abspath tools/route_repair.tcl)
 export CTS_GATE_COPIES := -clone_clock_gates
 
+# Hold repair settings of every level.
+export HOLD_REPAIR_TCL := $(abspath tools/hold_repair.tcl)
+
 # The top's repair settings, read at placement, after the clock tree and after detailed routing,
 # and its routed repair.
 export TOP_REPAIR_TCL := $(abspath tools/top_repair.tcl)

@@ -4,8 +4,4 @@
 # detailed routing alone (RSZ-9972). The setting is kept in the database.
 set_signoff_parts -noise_cures 0
 
-# HOLD
-# The hold repair also pads ends that already meet its margin. It put 3,910 hold buffers on 50
-# failing ends after detailed routing in release 1.0.1. The top's repairs mend only the ends
-# that miss the margin.
-set ::hold_repair_args [list -hold_missed_only]
+source [file join [file dirname [info script]] hold_repair.tcl]
