@@ -54,6 +54,13 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_sram_clock.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
+# GLOBAL ROUTE
+# No repair at global route. The stock repair there keeps hold in hand at ends that already meet
+# its margin, on parasitics that the detailed routes replace. In release 1.1 it put 879 hold
+# buffers into the quadrant for 345 ends, the worst 4.8 ps under the margin. Timing is repaired
+# once more after detailed routing, on extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # DETAILED ROUTE
 # A last repair on extracted parasitics, then the changed nets are routed again.
 export POST_DETAIL_ROUTE_TCL = $(ROUTE_REPAIR_TCL)

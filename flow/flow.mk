@@ -52,7 +52,8 @@ FLOW_PLACE_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/scripts/, set_rc.tcl check_const
 	pdn_partition.tcl pin_util.tcl place_settings.tcl scan_stitch.tcl port_buffers.tcl place_checks.tcl \
 	place_report.tcl check_clock_gates.tcl)
 FLOW_ROUTE_SCRIPTS = $(addprefix $(FLOW_MK_DIR)/scripts/, set_rc.tcl cts_sram_clock.tcl cts_repair.tcl \
-	clock_report.tcl grt_report.tcl route_refresh.tcl final_rc.tcl final_timing.tcl) $(ROUTE_REPAIR_TCL)
+	scan_reorder.tcl clock_report.tcl grt_report.tcl route_refresh.tcl final_rc.tcl final_timing.tcl) \
+	$(ROUTE_REPAIR_TCL) $(HOLD_REPAIR_TCL)
 
 FLOW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 FLOW_TECH_LEF = $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef

@@ -156,6 +156,10 @@ foreach entry $::sram_clock_pins {
 }
 detailed_placement
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_reorder.tcl]
+reorder_scan_chains $::env(SCAN_CHAINS)
+
 # REPAIR
 # Port budgets follow the tree, so the constraints are read again with the tree built
 # before timing is repaired, with the SRAMs on the tree.
@@ -165,8 +169,9 @@ estimate_parasitics -placement
 
 # The platform's list bars the HB delay cells with the other weak cells. Hold into the SRAMs
 # needs 50 ps on every input, where one delay cell stands for several buffers.
+source $::env(HOLD_REPAIR_TCL)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing_helper
+repair_timing_helper {*}$::hold_repair_args
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 detailed_placement
 

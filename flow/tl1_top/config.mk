@@ -61,10 +61,8 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export PORT_BUFFER_ANY_LOAD = 1
 
 # GLOBAL ROUTE
-# No repair at global route. There the repair buffered 21,000 nets that run into or over the
-# partitions for sharper edges, which no sign-off limit asks for, and global routing then
-# overflowed. Timing is repaired once more after detailed routing, on extracted parasitics.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The shared settings skip the repair at global route. At the top it also buffered 21,000 nets
+# that run into or over the partitions for sharper edges, and global routing then overflowed.
 
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(TOP_ROUTE_REPAIR_TCL)
