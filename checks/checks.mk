@@ -243,3 +243,12 @@ buffer-classes:
 	  python3 $(PROJECT_DIR)/scripts/buffer_classes.py $$layout $(BUFFER_CLASS_VIEWS) \
 	    $(addprefix --cell-lef ,$(FLOW_CELL_LEFS)) || exit 1; \
 	done
+
+# HOLD BUFFERS OF THE PARTITIONS BY CAUSE
+# Each partition's routed hold buffers, by what drives each chain of them and what it feeds.
+HOLD_CAUSE_LEFS = $(FLOW_CELL_LEFS) $(FLOW_LEF_DIR)/fakeram_256x64.lef $(FLOW_LEF_DIR)/fakeram7_64x28.lef
+.PHONY: hold-causes
+hold-causes:
+	@for layout in $(call flow_final,tl1_quadrant)/tl1_quadrant.def $(call flow_final,tl1_addr_tag)/tl1_addr_tag.def; do \
+	  python3 $(PROJECT_DIR)/scripts/hold_causes.py $$layout $(HOLD_CAUSE_LEFS) || exit 1; \
+	done
