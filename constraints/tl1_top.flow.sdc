@@ -27,3 +27,10 @@ set_max_delay 5000 -from [get_ports scan_en] -to [get_clocks pclk]
 set fill_word [get_cells {u_fill_port.data_q* u_fill_port.slot_q*}]
 set_multicycle_path -setup 2 -from $fill_word
 set_multicycle_path -hold 1 -from $fill_word
+
+# RETURN HANDSHAKE
+# The ECO revision leaves texel_out_ready 100 ps less inside, and its script may only resize the cells
+# on the way to the return stage's clock gates, where one enable net fans out along the east strip.
+# Layout of the base therefore takes the revision's budget on this input, and sign-off of the base
+# still holds it to 450 ps.
+set_input_delay {*}$core -max 550 [get_ports texel_out_ready]
