@@ -65,3 +65,10 @@ reason = "the scan flops and both chains are put in during layout, and the RTL t
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# AREA
+# The partition's own cells, under release 1.1 (4,365.28 um2) once its hold buffers are put in at
+# their causes.
+[[goal]]
+figure = "cell_area_um2"
+max = 4350.0
