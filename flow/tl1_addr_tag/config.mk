@@ -31,8 +31,19 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 # was 1.66% with M5 and M6 straps every 5.4 um and 0.87% with M5 straps every 2.7 um, against
 # 0.8%. Wider M5 straps (0.216 um) overflowed global routing on M3 and M5, so the M6 straps,
 # where routing uses a fifth of the tracks, are doubled instead to shorten the M5 spans.
+# Every 2.7 um the M5 straps and their M2 via stacks still took 13% of the M3 and M5 tracks
+# beside and over the stack, where all vertical routes of the column pass, and global routing
+# overflowed there by 4,767 tracks. Sign-off feeds each SRAM at its middle, so one wide pair
+# there holds the SRAMs at 0.42%. The logic needs two pairs west of the stack, one of them
+# next to the SRAM pins, and one strap of each net at the east core edge, without which the
+# edge cells dropped 0.93%. The VSS strap there stays where the 2.7 um grid put it, because
+# the released VSS pins end at its outer edge. Global routing still overflows by 1,550 tracks
+# beside the two lowest SRAMs. That is the placement's demand, since the same placement with
+# no M5 straps at all overflowed by 974.
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
-export M5_STRAPS = 0.12 0.072 2.7 0.3
+export M5_STRAPS = 0.12 0.072 10.608 5.316 2
+export SRAM_M5_STRAPS = 0.312 0.072 5.376 1
+export M5_SINGLE_STRAPS = VSS 0.12 32.7 VDD 0.12 32.34
 export M6_STRAPS = 0.288 0.096 2.7 0.513
 
 # ROUTING
@@ -45,9 +56,11 @@ export MAX_ROUTING_LAYER = M6
 # one beside their pins after global placement, since DONT_BUFFER_PORTS leaves them bare.
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 
-# Stage 3 fans out over the whole column. A denser placement keeps its cone tighter. At 0.70
-# the worst placed path gained 23 ps over 0.60, with the same congestion.
-export PLACE_DENSITY = 0.70
+# Stage 3 fans out over the whole column. At 0.70 the worst placed path gained 23 ps over 0.60,
+# but the routed repair now works without the repair at global route, and on the new grid 0.60
+# ended 10 ps better in setup after routing and with 1,162 tracks of global-route overflow
+# against 1,690 at 0.70.
+export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
 # The tap address unit's gates each clock eight registers spread along the column, so a gate
