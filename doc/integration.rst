@@ -354,3 +354,7 @@ Open items
   at the resets, as given above,
   and the typical models and shift mode are not compared.
 - The power figures of a copy and of 128 copies are estimates.
+- No level has a crosstalk analysis, because the sign-off timing has none. Since release 1.1
+  the top's repair no longer buffers the nets that run into and over the partitions against
+  crosstalk (run record *Area recovery of the top*), and nothing in the hand-off judges the
+  coupling on those nets. The chip's own signal integrity analysis must cover the macro.

@@ -672,6 +672,24 @@ The top's ports assume a ``BUFx4`` driver and a 10 fF load. Every level is timed
 on-chip variation on cells and wires. The SRAMs have a typical timing view only, so their
 delays are derated by 10% each way, and figures that rest on them are estimates.
 
+Every partition input has a minimum outside delay of 0 ps, so each partition makes up the
+whole hold check of its inputs itself. A minimum may be raised only by what the top's own
+launching register guarantees, which is its least clock-to-output delay at FF with the early
+derate, less the clock skew between the two levels that the hierarchy skew check allows:
+
+- The check allows a spread of 100 ps over every clock sink of the hierarchy.
+- The registers that drive partition inputs from the top (``u_fill_port``, ``u_quad_in`` head,
+  ``u_collector``, ``u_line_port``, ``u_core_control`` and the reset pipelines) are ``SDFH``
+  cells with 27 to 60 ps from clock to output at FF, derate included (release 1.1).
+- The rule therefore gives no positive minimum, and no input was changed. The inputs that come
+  from the other partition (``req_*``, ``fill_valid`` of the quadrants), from top ports
+  (``scan_in``, ``scan_en``) or through logic (``fill_drained``) keep 0 ps in any case.
+
+A bound as tight as the clock-to-output delay would have to hold the fill port registers
+within about 27 ps of each quadrant's registers at every corner, where the quadrants' means
+already differ by 16 ps at FF. Flat timing of release 1.1 at FF leaves the quadrants'
+``fill_data`` inputs 65.5 ps of hold, so the padding on them is margin that we keep.
+
 Power grid and IR drop
 ----------------------
 
