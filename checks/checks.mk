@@ -252,3 +252,16 @@ hold-causes:
 	@for layout in $(call flow_final,tl1_quadrant)/tl1_quadrant.def $(call flow_final,tl1_addr_tag)/tl1_addr_tag.def; do \
 	  python3 $(PROJECT_DIR)/scripts/hold_causes.py $$layout $(HOLD_CAUSE_LEFS) || exit 1; \
 	done
+
+# GLOBAL-ROUTE OVERFLOW
+# Where a level's global routing overflowed, from the router's congestion report, with the
+# overflow by direction and height. OVERFLOW_WINDOW gives a range of heights to draw (um).
+OVERFLOW_LEVEL ?= tl1_addr_tag
+.PHONY: overflow-image
+overflow-image:
+	python3 $(PROJECT_DIR)/scripts/overflow_map.py $(call flow_final,$(OVERFLOW_LEVEL))/$(OVERFLOW_LEVEL).def \
+		$(call flow_work,$(OVERFLOW_LEVEL))/reports/asap7/$(OVERFLOW_LEVEL)/base/congestion.rpt \
+		$(call flow_work,$(OVERFLOW_LEVEL))/$(OVERFLOW_LEVEL)_overflow.ppm \
+		$(addprefix --lef ,$(FLOW_MACRO_LEFS)) $(if $(OVERFLOW_WINDOW),--window $(OVERFLOW_WINDOW))
+	magick $(call flow_work,$(OVERFLOW_LEVEL))/$(OVERFLOW_LEVEL)_overflow.ppm -colors 16 \
+		PNG8:$(call flow_work,$(OVERFLOW_LEVEL))/$(OVERFLOW_LEVEL)_overflow.png
