@@ -5,18 +5,18 @@ tl1_addr_tag,bench_idle_start_ns,4138
 tl1_addr_tag,bench_load_end_ns,3358
 tl1_addr_tag,bench_load_start_ns,1358
 tl1_addr_tag,bench_quads_per_cycle,1
-tl1_addr_tag,cell_area_um2,4365.28
+tl1_addr_tag,cell_area_um2,4243.06
 tl1_addr_tag,core_area_um2,9445.13
 tl1_addr_tag,die_area_um2,10147.1
 tl1_addr_tag,excepted_endpoints,0
 tl1_addr_tag,exceptions,2
-tl1_addr_tag,hold_slack_ns,0.00993
+tl1_addr_tag,hold_slack_ns,0.009745
 tl1_addr_tag,period_ns,1
 tl1_addr_tag,power_mw,39.9653
-tl1_addr_tag,setup_slack_ns,0.018087
+tl1_addr_tag,setup_slack_ns,0.024861
 tl1_addr_tag,synth_cells,25281
 tl1_addr_tag,timed_endpoints,21448
-tl1_addr_tag,wire_length_um,270935
+tl1_addr_tag,wire_length_um,272102
 tl1_quadrant,bench_cycles,5529
 tl1_quadrant,bench_idle_end_ns,5138
 tl1_quadrant,bench_idle_start_ns,4138
