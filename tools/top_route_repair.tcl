@@ -3,7 +3,9 @@
 # extracted parasitics and the touched nets are routed again, with the top's repair settings
 # and the repair's own price of area per picosecond. It keeps 12 ps of setup in hand, since the
 # top must keep 5 ps at sign-off and in flat timing, and ended at +5.6 ps with the 5 ps margin of
-# the partitions.
+# the partitions. Its hold margin is 15 ps: on the layouts of the partitions' recovery, sign-off
+# read the address/tag partition's line outputs into the line port 6.3 ps under this repair's
+# own figure, and the fill inputs 5.4 ps under it, which left +4.0 ps against the 5 ps bar.
 source $::env(TOP_REPAIR_TCL)
-repair_routed_timing -setup_margin 12 -hold_margin 10 -all_gains -hold_args $::hold_repair_args \
+repair_routed_timing -setup_margin 12 -hold_margin 15 -all_gains -hold_args $::hold_repair_args \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
