@@ -12,9 +12,10 @@ ECO_BASE = $(call flow_results,tl1_top)
 # corner the router found more nets than tracks.
 ECO_QUAD_IN_SPAN = 5 40
 
-# Every quad-in input keeps 10 ps of hold at both corners, for flat timing's earlier port
+# Every quad-in input keeps 15 ps of hold at both corners, for flat timing's earlier port
 # reference (6.5 ps at SS) and the difference between the repair's extraction and sign-off's.
-ECO_QUAD_IN_HOLD_MARGIN = 10
+# At 10 ps, sign-off read 2.4 ps on the quad inputs of the layouts of the partitions' recovery.
+ECO_QUAD_IN_HOLD_MARGIN = 15
 
 eco_make = $(subst WORK_HOME=$(call flow_work,tl1_top),WORK_HOME=$(ECO_WORK),$(call flow_make,tl1_top)) \
 	FLOW_SDC_SOURCE=$(PROJECT_DIR)/constraints/tl1_top_eco.flow.sdc \
