@@ -41,37 +41,37 @@ tl1_top,bench_idle_start_ns,4138
 tl1_top,bench_load_end_ns,3358
 tl1_top,bench_load_start_ns,1358
 tl1_top,bench_quads_per_cycle,1
-tl1_top,cell_area_um2,4150.28
+tl1_top,cell_area_um2,4291.93
 tl1_top,core_area_um2,106775
 tl1_top,die_area_um2,108279
 tl1_top,excepted_endpoints,4524
 tl1_top,exceptions,10
-tl1_top,hold_slack_ns,0.008493
+tl1_top,hold_slack_ns,0.004897
 tl1_top,max_delays_ns,1
 tl1_top,multicycles,3
 tl1_top,period_ns,1
-tl1_top,power_mw,254.481
-tl1_top,setup_slack_ns,0.022308
+tl1_top,power_mw,254.645
+tl1_top,setup_slack_ns,0.019437
 tl1_top,synth_cells,17361
 tl1_top,timed_endpoints,30362
-tl1_top,wire_length_um,805666
+tl1_top,wire_length_um,810453
 tl1_top-eco,bench_cycles,5529
 tl1_top-eco,bench_idle_end_ns,5138
 tl1_top-eco,bench_idle_start_ns,4138
 tl1_top-eco,bench_load_end_ns,3358
 tl1_top-eco,bench_load_start_ns,1358
 tl1_top-eco,bench_quads_per_cycle,1
-tl1_top-eco,cell_area_um2,4148.11
+tl1_top-eco,cell_area_um2,4286.39
 tl1_top-eco,core_area_um2,106775
 tl1_top-eco,die_area_um2,108279
 tl1_top-eco,excepted_endpoints,4524
 tl1_top-eco,exceptions,10
-tl1_top-eco,hold_slack_ns,0.008493
+tl1_top-eco,hold_slack_ns,0.002963
 tl1_top-eco,max_delays_ns,1
 tl1_top-eco,multicycles,3
 tl1_top-eco,period_ns,1
-tl1_top-eco,power_mw,254.502
-tl1_top-eco,setup_slack_ns,0.013323
+tl1_top-eco,power_mw,254.668
+tl1_top-eco,setup_slack_ns,0.023143
 tl1_top-eco,synth_cells,17361
 tl1_top-eco,timed_endpoints,30362
-tl1_top-eco,wire_length_um,809116
+tl1_top-eco,wire_length_um,813561
