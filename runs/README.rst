@@ -600,10 +600,80 @@ detailed router's. Area is the die.
      - 0
      - 0
      - 17,069, 10,147, 108,279
-
+   * - :doc:`partition_recovery`
+     - fea1619
+     - ``tl1_quadrant``, scan chains in order by clock leaf after the tree, hold repaired only
+       where it misses; 16,773 cells, 755 hold buffers
+     - +48.6 / +7.1, SIGNOFF PASS (29 checks)
+     - 0
+     - 0
+     - 0
+     - 17,069
+   * - :doc:`partition_recovery`
+     - fea1619
+     - ``tl1_addr_tag``, the same and a new supply grid, density 0.60; 28,405 cells, 269 hold
+       buffers
+     - +24.9 / +9.7, every check passed but the record of its changed figures
+     - 0
+     - 1,162
+     - 0
+     - 10,147
+   * - :doc:`partition_recovery`
+     - uncommitted
+     - ``tl1_addr_tag`` to global route, soft blockage at 25% over y 118 to 131 um, and over
+       y 118 to 141 um
+     - not read
+     - not read
+     - 810 and 1,713
+     - not routed
+     - 10,147
+   * - :doc:`partition_recovery`
+     - uncommitted
+     - ``tl1_addr_tag`` to global route on fea1619's flow with release 1.1's grid and density
+       0.70, for the picture
+     - not read
+     - not read
+     - 4,736
+     - not routed
+     - 10,147
+   * - :doc:`partition_recovery`
+     - 8710039
+     - ``tl1_top`` on the new partition views, 28,064 cells
+     - +15.0 / +4.0, every check passed but levels and record (the address/tag run had not
+       passed yet)
+     - 0
+     - 2
+     - 0
+     - 108,279
+   * - :doc:`partition_recovery`
+     - 8710039
+     - ``tl1_top`` ECO revision on that base, 160 cells added and 151 moved
+     - hold +0.6 (slack check of a run stopped before its end)
+     - 0
+     - not read
+     - not read
+     - 108,279
+   * - :doc:`partition_recovery`
+     - 1627859
+     - ``tl1_top``, routed repair keeps 15 ps of hold; 28,039 cells
+     - +19.4 / +4.9, SIGNOFF PASS (30 checks); flat timing +17.4 / +7.0
+     - 0
+     - 2
+     - 0
+     - 108,279
+   * - :doc:`partition_recovery`
+     - 1627859
+     - ``tl1_top`` ECO revision on that base, 185 cells added and 157 moved
+     - +23.1 / +3.0, SIGNOFF PASS (30 checks); flat timing +21.4 / +5.7
+     - 0
+     - not read
+     - 0
+     - 108,279
 Pictures: ``tl1_quadrant_place.png`` and ``tl1_addr_tag_place.png`` (the placed partitions, pictures
 committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 3acb763, the same layout as
 release 1.1) and ``tl1_top_eco.png`` (the routed ECO revision of release 1.1, commit dc421d8), with
 the placer's estimate of routing demand at the top in ``top_timing_congestion.png`` (802c090), and
 the global router's demand in the quadrant in ``quadrant_cts_congestion.png`` (an uncommitted trial
-of the clock tree record).
+of the clock tree record), and the address/tag partition's global-route overflow before and after
+its new grid in ``tl1_addr_tag_overflow.png`` (``make overflow-image``, two runs of the record
+*Recovery of the partitions* joined side by side).

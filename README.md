@@ -23,6 +23,11 @@ release 1.0.1. The figures below come from that run unless a row names release 1
 is frozen (commit ca70e2c), and the outline of every level was derived at freeze from its
 placed area (specification, section Outlines at RTL freeze).
 
+Main has moved on from release 1.1 with the recovery of the partitions (section Recovery of the
+partitions below). Its layouts are not released, and release 1.2 waits on the address/tag
+partition's global-route overflow (`signoff/pending`). Release 1.1 stays the released design
+and builds from commit dc421d8.
+
 | level | die (um) | setup / hold (sign-off) | release sign-off | state |
 |---|---|---|---|---|
 | `tl1_quadrant` | 225.774 x 75.6 | +42.0 / +14.8 ps | SIGNOFF PASS, 29 checks (dc421d8) | closed |
@@ -110,6 +115,57 @@ now sizes cells rather than buffering. The RTL and the partitions are unchanged.
 sign-off runs of the working build at commit 3acb763 gave the same figures as the release, whose
 top layouts are the same DEFs byte for byte.
 
+## Recovery of the partitions
+
+Main now carries the recovery of the partitions toward release 1.2 (run record *Recovery of the
+partitions*). The quadrant and the address/tag partition put their scan chains in order by clock
+leaf after the tree and repair hold only where it misses the margin, the router's repair at
+global route is skipped at every level, and the address/tag partition has a new supply grid and
+a placement density of 0.60. The RTL, the outlines, the pins and both abstracts' footprints are
+unchanged. The top and the ECO revision were laid out again on the new partition views. The base
+top is now laid out against the ECO revision's 550 ps on `texel_out_ready` and signed off at its
+own 450 ps, and the top's and the ECO revision's repairs keep 15 ps of hold in place of 10.
+These layouts are not released: release 1.2 waits on the address/tag partition's global-route
+overflow, which three attempts brought from 4,767 to 1,162 tracks but not to 0, and which stands
+in `signoff/pending`.
+
+The partitions' figures below come from whole sign-off runs of the working build at commit
+fea1619, and those of the top and the ECO revision, with the own layout checks, from runs at
+commit 1627859, whose layout files are those of the current commit. Each of the four
+configurations ended in SIGNOFF PASS (without the release bars, and without a clone beside the
+lock), the partitions with 29 checks and the top and the ECO revision with 30, but the target
+bars of this work are not all met (table).
+
+| figure | release 1.1 | now | target | state |
+|---|---|---|---|---|
+| `tl1_quadrant` routed hold buffers (`make cell-kinds`) | 2,419 | 755 | at most 1,200 | met |
+| `tl1_addr_tag` routed hold buffers | 1,086 | 269 | at most 600 | met |
+| the top's routed hold buffers | 2,637 | 2,672 | at most 3,700 | met |
+| `tl1_addr_tag` global-route overflow (flow log) | 4,767 tracks | 1,162 tracks | 0 | missed after three attempts, open |
+| `tl1_quadrant` cell area (sign-off) | 3,191.66 um2 | 3,071.1 um2 | at most 3,150 | met |
+| `tl1_addr_tag` cell area (sign-off) | 4,365.28 um2 | 4,243.1 um2 | at most 4,350 | met |
+| full-load standard-cell power (`make check-idle-power`) | 53.481 mW | 53.204 mW | not higher | met |
+| `power_mw`: quadrant, address/tag, top, ECO revision | 50.35, 39.97, 254.48, 254.50 | 50.35, 39.65, 254.64, 254.67 | not higher | met in the partitions; the top and the ECO revision 0.16 and 0.17 mW higher, open |
+| sign-off setup / hold: quadrant, address/tag | +42.0 / +14.8, +18.1 / +9.9 ps | +48.6 / +7.1, +24.9 / +9.7 ps | at least +5.0 | met |
+| sign-off setup / hold: top, ECO revision | +22.3 / +8.5, +13.3 / +8.5 ps | +19.4 / +4.9, +23.1 / +3.0 ps | at least +5.0 | setup met; hold missed, open |
+| flat timing setup / hold, base and ECO revision | +19.9 / +8.5, +5.4 / +8.5 ps | +17.4 / +7.0, +21.4 / +5.7 ps | at least +5.0 | met |
+| skew across the hierarchy, base and ECO revision | 66.6 / 66.7 ps | 92.4 / 92.4 ps | at most 100 | met |
+| static IR drop: quadrant, address/tag, top | 0.33%, 0.65%, 2.10% | 0.36%, 0.63%, 2.10% | 0.8%, 0.8%, 2.2% | met |
+| utilization as routed: quadrant, address/tag | 54.0%, 54.4% | 53.3%, 53.2% | toward 53% and 52% | met |
+| top cell area (sign-off): base, ECO revision | 4,150.28, 4,148.11 um2 | 4,291.9, 4,286.4 um2 | at most 4,700 and 4,730 | met |
+| ECO cells added and moved | 152 and 134 (1.1%) | 185 and 157 (1.2% of 28,039) | at most 3% | met |
+| cells of the hierarchy, routed | 130,772 | 123,536 (4 x 16,773 + 28,405 + 28,039) | | |
+| cells of the hierarchy, placed | 116,200 | 116,462 (4 x 16,154 + 27,890 + 23,956) | about 111,000 | 5% over, all of it in the top |
+
+The scan shift checks (`make check-scan` on the routed quadrant netlist, `check-scan-addr-tag`,
+`check-scan-hierarchy`) pass on the new layouts, as do the channel and utilization checks.
+Flat timing's worst paths are `quad_in_valid` into the quad-in queue's head register in setup
+(func SS) and a texel slot register to `texel_out_data[954]` in hold (func FF) in the base, and
+`texel_out_ready` into a return slot's clock gate in setup and into the skid register in hold in
+the ECO revision. The partitions' remaining hold buffers sit on the quadrant's `fill_data`
+inputs and SRAM inputs, and on the address/tag partition's quad inputs. Partition input minimum
+delays stay at 0 ps (specification, section Budgets between levels).
+
 ## What is open
 
 - Power basis: the sign-off command adds the limits' `macro_mw` (2.5 mW and 0.8 mW) to each
@@ -128,8 +184,22 @@ top layouts are the same DEFs byte for byte.
   judging them.
 - The top's IR drop meets its 2.2% share by 0.10% of the supply (0.7 mV). It depends on the
   offset between the macro and the chip's bump map, which the specification fixes.
-- The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5,
-  caused by the M5 and M6 straps every 2.7 um, which detailed routing clears.
+- The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5 in
+  release 1.1, caused by the M5 and M6 straps every 2.7 um, which detailed routing clears. On
+  main the new grid and placement density bring it to 1,162 tracks (commit fea1619), beside the
+  lowest three SRAMs, where only M3 and M5 in the 17 um channel west of the stack carry
+  vertical routes. A soft placement blockage at the channel's mouth did not lower it. It stands
+  in `signoff/pending`, and release 1.2 waits on it.
+- On main, sign-off hold of the top and the ECO revision is under the 5 ps bar of the recovery:
+  +4.9 ps on the base's fill inputs and +3.0 ps on the ECO revision's `texel_out_ready`, against
+  +8.5 ps in release 1.1. Sign-off clocks the fill port register 14.1 ps later than the layout's
+  own timing does, so the routed repair sees 15.8 ps there and pads nothing. Their `power_mw`
+  is 254.64 and 254.67 mW, 0.16 and 0.17 mW over release 1.1, from 1,053 more repair buffers in
+  the top, mostly on the gather bits to the east slots. The skew across the hierarchy rose from
+  66.6 to 92.4 ps of its 100 ps (run record *Recovery of the partitions*).
+- No level has a crosstalk analysis, since the sign-off timing has none, and since release 1.1
+  the top's repair no longer buffers nets into and over the partitions against crosstalk
+  (integration notes, section Open items).
 - The top places 28,589 cells in release 1.0.1 and 23,872 in release 1.1 against its estimate
   of 11,000. Its synthesized logic and flops alone come to 17,380 (run record *Cell counts by
   kind*). Of the buffers left, the fill inputs keep one delay cell a bit (2,075), the fill words
