@@ -211,8 +211,9 @@ delays stay at 0 ps (specification, section Budgets between levels).
 The CI test command is `make test`. It runs, for every level side by side, `signoff run --only
 lock,design,bench,coverage,mutants` (the testbench on RTL, coverage and the drawn mutants), and
 beside them synthesis of every level, the quadrant through placement with its placed netlist
-proved equal to the RTL, the project's own checks, and `signoff run --early` at every level. On a
-clean clone of commit dc421d8 it took 18 min 56 s on 15 cores, beside the partitions' release sign-off.
+proved equal to the RTL, the project's own checks, and `signoff run --early` at every level. On
+a clean clone of commit 1627859 it took 9 min 38 s on 15 cores, beside the own layout checks of
+both revisions.
 
 Other targets:
 
