@@ -225,7 +225,9 @@ against 53.481 mW.
 The fill inputs did not move. For ``fill_data[696]`` the layout's final report reads 15.8 ps of
 hold at the fast corner, and sign-off 4.9 ps. Sign-off clocks the fill port register 14.1 ps
 later (306.7 against 292.6 ps), on its gated branch, while the port's data arrives only 3.2 ps
-later, from a reference register 4.9 ps later. A margin above 15 ps would pad every fill bit again, which the release 1.1
+later, from a reference register 4.9 ps later. Sign-off's clock arrival there, less its 5% late
+derate, is 292.1 ps, within 0.5 ps of the layout's figure, so the layout's timing may leave the
+derate off that clock path. This was not followed further. A margin above 15 ps would pad every fill bit again, which the release 1.1
 recovery took out, so the 5 ps bar on these inputs stays open.
 
 Address/tag grid
