@@ -225,9 +225,12 @@ against 53.481 mW.
 The fill inputs did not move. For ``fill_data[696]`` the layout's final report reads 15.8 ps of
 hold at the fast corner, and sign-off 4.9 ps. Sign-off clocks the fill port register 14.1 ps
 later (306.7 against 292.6 ps), on its gated branch, while the port's data arrives only 3.2 ps
-later, from a reference register 4.9 ps later. Sign-off's clock arrival there, less its 5% late
-derate, is 292.1 ps, within 0.5 ps of the layout's figure, so the layout's timing may leave the
-derate off that clock path. This was not followed further. A margin above 15 ps would pad every fill bit again, which the release 1.1
+later, from a reference register 4.9 ps later. Stage by stage, the two agree below the fill
+port's clock gate, and sign-off is 13.9 ps later at the gate's output, most of it on two long
+trunk nets of the tree (``clkbuf_leaf_1_clk`` 51.3 against 45.5 ps, ``clkbuf_5_1_0_clk`` 46.1
+against 41.6 ps). The tree's trunk nets have a non-default rule of double spacing. Sign-off's
+routing check notes that it holds such nets to the LEF's spacing. Whether its extraction also
+ignores the wider spacing, which would explain the slower trunk, was not checked. A margin above 15 ps would pad every fill bit again, which the release 1.1
 recovery took out, so the 5 ps bar on these inputs stays open.
 
 Address/tag grid
