@@ -216,8 +216,11 @@ APB and counters
 
 The APB slave runs in the ``pclk`` domain. ``CTRL``, ``STATUS`` and ``ID`` answer at once. The
 event counters are 32 bits in the core domain and are read by a request and acknowledge
-handshake that takes up to 12 ``pclk`` cycles. Commands (invalidate, clearing
-``STATUS.STALE_FILL``) cross by a second handshake, and ``CTRL.GATE_EN`` by a synchronizer.
+handshake that takes up to 12 ``pclk`` cycles. An invalidate crosses by a second handshake,
+and ``CTRL.GATE_EN`` by a synchronizer. ``STATUS.STALE_FILL`` is held in the APB domain, so a
+write of 1 clears only the stale fills reported before it. The core reports stale fills by a
+toggle that the APB side returns as its acknowledge, and a fill dropped while a report is
+crossing waits for the next one.
 The registers are listed in the interface specification, section APB.
 
 Idle detector and root clock gates

@@ -217,7 +217,9 @@ first mismatch ends the run with ``$error``. A missed performance figure is prin
        ``apb_psel`` high between transfers. A directed case gives ``QUADS`` 4,
        ``LINE_HITS`` 1, ``LINE_MISSES`` 2, ``PENDING_HITS`` 1, ``FILLS`` 2, ``STALE_FILLS`` 0,
        both conflict counters 0 and ``OUTPUT_STALL_CYCLES`` 7. Two stale fills (one on a
-       present line, which must keep its texels), ``STATUS.STALE_FILL`` and its W1C. Counter
+       present line, which must keep its texels), ``STATUS.STALE_FILL`` and its W1C. After
+       each of sixteen writes of 1 to ``STATUS.STALE_FILL``, a stale fill ordered 0 to 15
+       ``clk`` cycles after the write's end must leave the bit set. Counter
        reads during a 500-cycle core reset end with ``apb_pslverr``, ``STATUS.CORE_RESET`` is
        set, ``CTRL`` can be written, and the reset clears ``STALE_FILL`` and the counters but
        not ``CTRL``.

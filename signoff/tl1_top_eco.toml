@@ -102,19 +102,19 @@ lib = { slow = "build/tl1_addr_tag/views/tl1_addr_tag_slow.lib", typical = "buil
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.gate_en*", "u_apb.command_request*", "u_apb.read_request*"]
-reason = "CTRL.GATE_EN and the two request levels of the APB handshakes, each held until its acknowledge returns"
+from = ["u_apb.gate_en*", "u_apb.command_request*", "u_apb.read_request*", "u_apb.stale_seen*"]
+reason = "CTRL.GATE_EN, the two request levels of the APB handshakes, each held until its acknowledge returns, and the acknowledge of the stale fill reports"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.command_invalidate*", "u_apb.command_clear_stale*", "u_apb.read_select*"]
-reason = "set before their request rises and held until its acknowledge returns; the core reads them on the synchronized request"
+from = ["u_apb.read_select*"]
+reason = "set before the read request rises and held until its acknowledge returns; the core reads it on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_control.ack_q*", "u_counters.ack_q*", "u_core_control.init_status_q*", "u_core_control.inv_status_q*",
-        "u_core_control.stale_q*", "u_core_control.idle_q*"]
-reason = "the acknowledges of both handshakes and the STATUS bits, which may lag the core by four pclk cycles"
+        "u_core_control.stale_event_q*", "u_core_control.idle_q*"]
+reason = "the acknowledges of both handshakes, the STATUS bits, which may lag the core by four pclk cycles, and the stale fill report toggle, which changes again only after its acknowledge returns"
 
 [[crossing]]
 scheme = "qualified"

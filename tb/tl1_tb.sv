@@ -1254,6 +1254,19 @@ module tl1_tb;
     repeat (STATUS_LAG_PCLK + 1) @(negedge pclk);
     expect_status(STATUS_STALE_FILL, 1'b1, "STATUS.STALE_FILL set again");
 
+    // A stale fill taken after the write that clears the bit has ended sets it again, at
+    // every spacing from the write's end on.
+    progress("apb: stale fills just after the write that clears STATUS.STALE_FILL");
+    for (int delay = 0; delay < 16; delay++) begin
+      apb_write(ADDR_STATUS, 32'h4);
+      repeat (delay) @(negedge clk);
+      stale_orders++;
+      wait (memory_stale_fills == 4 + delay);
+      wait_idle();
+      repeat (STATUS_LAG_PCLK + 1) @(negedge pclk);
+      expect_status(STATUS_STALE_FILL, 1'b1, $sformatf("STATUS.STALE_FILL after a stale fill ordered %0d clk cycles after its clearing write", delay));
+    end
+
     progress("apb: reads during a core reset");
     apb_write(ADDR_CTRL, 32'h1);
     fork

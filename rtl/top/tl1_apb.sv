@@ -18,9 +18,7 @@ module tl1_apb (
 
   // CONTROL TO THE CORE
   output logic        gate_en,
-  output logic        command_request,
-  output logic        command_invalidate,
-  output logic        command_clear_stale,
+  output logic        command_request,     // invalidate
   input  logic        command_ack_async,
 
   // COUNTER READ
@@ -32,7 +30,8 @@ module tl1_apb (
   // STATUS FROM THE CORE
   input  logic        init_busy_async,
   input  logic        inv_busy_async,
-  input  logic        stale_fill_async,
+  input  logic        stale_event_async,   // toggles once for each report of stale fills
+  output logic        stale_seen,
   input  logic        idle_async
 );
 
@@ -45,7 +44,7 @@ module tl1_apb (
   logic read_ack;
   logic init_busy;
   logic inv_busy;
-  logic stale_fill;
+  logic stale_event;
   logic idle;
 
   tl1_sync_bit u_core_reset_sync  (.clk (pclk), .d (rst_n),             .q (core_running));
@@ -53,7 +52,7 @@ module tl1_apb (
   tl1_sync_bit u_read_ack_sync    (.clk (pclk), .d (read_ack_async),    .q (read_ack));
   tl1_sync_bit u_init_busy_sync   (.clk (pclk), .d (init_busy_async),   .q (init_busy));
   tl1_sync_bit u_inv_busy_sync    (.clk (pclk), .d (inv_busy_async),    .q (inv_busy));
-  tl1_sync_bit u_stale_fill_sync  (.clk (pclk), .d (stale_fill_async),  .q (stale_fill));
+  tl1_sync_bit u_stale_event_sync (.clk (pclk), .d (stale_event_async), .q (stale_event));
   tl1_sync_bit u_idle_sync        (.clk (pclk), .d (idle_async),        .q (idle));
 
   assign core_reset = ~core_running;
@@ -89,21 +88,21 @@ module tl1_apb (
   assign read_idle = ~read_request & ~read_ack;
 
   // COMMANDS
-  // Commands cross by a request and acknowledge handshake, the command bits held with the
-  // request. A write while the channel is busy waits as a pending bit.
+  // An invalidate crosses by a request and acknowledge handshake. A write while the channel
+  // is busy waits as a pending bit.
   logic inv_pending_q;
-  logic clear_pending_q;
   logic command_busy;
   logic command_launch;
+  logic stale_fill_q;
 
   assign command_busy = command_request | command_ack;
-  assign command_launch = ~command_busy & (inv_pending_q | clear_pending_q) & ~core_reset;
+  assign command_launch = ~command_busy & inv_pending_q & ~core_reset;
 
   assign status_value = {27'd0,
                          core_reset,
                          idle,
-                         stale_fill & ~clear_pending_q & ~(command_clear_stale & command_busy),
-                         inv_busy | inv_pending_q | (command_invalidate & command_busy),
+                         stale_fill_q,
+                         inv_busy | inv_pending_q | command_busy,
                          init_busy};
 
   always_comb begin
@@ -167,29 +166,37 @@ module tl1_apb (
     if (rst) begin
       gate_en <= 1'b0;
       inv_pending_q <= 1'b0;
-      clear_pending_q <= 1'b0;
       command_request <= 1'b0;
-      command_invalidate <= 1'b0;
-      command_clear_stale <= 1'b0;
     end else if (core_reset) begin
       if (write_done && is_ctrl)
         gate_en <= apb_pwdata[0];
       inv_pending_q <= 1'b0;
-      clear_pending_q <= 1'b0;
       command_request <= 1'b0;
     end else begin
       if (write_done && is_ctrl)
         gate_en <= apb_pwdata[0];
       inv_pending_q <= (inv_pending_q & ~command_launch) | (write_done & is_ctrl & apb_pwdata[1]);
-      clear_pending_q <= (clear_pending_q & ~command_launch) | (write_done & is_status & apb_pwdata[2]);
-      if (command_launch) begin
+      if (command_launch)
         command_request <= 1'b1;
-        command_invalidate <= inv_pending_q;
-        command_clear_stale <= clear_pending_q;
-      end else if (command_ack) begin
+      else if (command_ack)
         command_request <= 1'b0;
-      end
     end
+  end
+
+  // STALE FILL
+  // The flag is kept here, so that a write of 1 clears only the reports that arrived before
+  // it. Each toggle from the core sets it, and the copy of the toggle is the core's
+  // acknowledge. A core reset clears the flag, and an APB reset keeps it.
+  logic stale_arrival;
+
+  assign stale_arrival = stale_event ^ stale_seen;
+
+  always_ff @(posedge pclk) begin
+    stale_seen <= stale_event;
+    if (core_reset)
+      stale_fill_q <= 1'b0;
+    else
+      stale_fill_q <= stale_arrival | (stale_fill_q & ~(write_done & is_status & apb_pwdata[2]));
   end
 
   assign apb_prdata = data_q;

@@ -6,9 +6,7 @@ module tl1_core_control (
 
   // COMMANDS FROM THE APB DOMAIN
   input  logic gate_en_async,
-  input  logic command_request_async,
-  input  logic command_invalidate,    // qualified by command_request_async
-  input  logic command_clear_stale,   // qualified by command_request_async
+  input  logic command_request_async, // invalidate
   output logic command_ack,
 
   // ADDRESS/TAG PARTITION
@@ -39,7 +37,8 @@ module tl1_core_control (
   // STATUS
   output logic status_init_busy,
   output logic status_inv_busy,
-  output logic status_stale_fill,
+  output logic status_stale_event,    // toggles once for each report of stale fills
+  input  logic status_stale_seen_async,
   output logic status_idle
 );
 
@@ -111,7 +110,7 @@ module tl1_core_control (
   assign inv_quiet = ~quad_waiting & inflight_none & ~tag_busy & ~miss_outstanding & ~fill_lookup_busy & ~init_wait_q & ~init_busy;
   assign inv_send = inv_active_q & ~inv_sent_q & inv_quiet;
   assign inv_done = inv_sent_q & inv_clear_seen_q & ~init_busy;
-  assign inv_active_next = (inv_active_q & ~inv_done) | (request_rise & command_invalidate);
+  assign inv_active_next = (inv_active_q & ~inv_done) | request_rise;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,7 +173,6 @@ module tl1_core_control (
   // It lags the core by one more cycle, well within the four pclk cycles that it may.
   logic init_status_q;
   logic inv_status_q;
-  logic stale_q;
   logic busy_q;
   logic idle_q;
 
@@ -182,16 +180,11 @@ module tl1_core_control (
     if (rst) begin
       init_status_q <= 1'b1;
       inv_status_q <= 1'b0;
-      stale_q <= 1'b0;
       busy_q <= 1'b1;
       idle_q <= 1'b0;
     end else begin
       init_status_q <= init_wait_q | init_busy;
       inv_status_q <= inv_active_q;
-      if (fill_drop)
-        stale_q <= 1'b1;
-      else if (request_rise && command_clear_stale)
-        stale_q <= 1'b0;
       busy_q <= pipeline_busy | output_busy | line_port_valid;
       idle_q <= ~busy_q;
     end
@@ -199,7 +192,35 @@ module tl1_core_control (
 
   assign status_init_busy = init_status_q;
   assign status_inv_busy = inv_status_q;
-  assign status_stale_fill = stale_q;
   assign status_idle = idle_q;
+
+  // STALE FILL REPORTS
+  // Each report toggles the event bit once the APB domain has returned the last toggle. A
+  // fill dropped while a report is crossing waits as a pending bit, so every stale fill is
+  // reported after it was dropped.
+  logic stale_seen;
+  logic stale_pending_q;
+  logic stale_event_q;
+  logic stale_send;
+
+  tl1_sync_bit u_stale_seen_sync (
+    .clk (clk),
+    .d   (status_stale_seen_async),
+    .q   (stale_seen)
+  );
+
+  assign stale_send = (stale_pending_q | fill_drop) & (stale_event_q == stale_seen);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stale_pending_q <= 1'b0;
+      stale_event_q <= 1'b0;
+    end else begin
+      stale_pending_q <= (stale_pending_q | fill_drop) & ~stale_send;
+      stale_event_q <= stale_event_q ^ stale_send;
+    end
+  end
+
+  assign status_stale_event = stale_event_q;
 
 endmodule

@@ -495,47 +495,45 @@ module tl1_top #(
   // CORE CONTROL
   logic gate_en_apb;
   logic command_request;
-  logic command_invalidate;
-  logic command_clear_stale;
   logic command_ack;
   logic tag_ticked;
   logic status_init_busy;
   logic status_inv_busy;
-  logic status_stale_fill;
+  logic status_stale_event;
+  logic status_stale_seen;
   logic status_idle;
 
   tl1_core_control u_core_control (
-    .clk                   (clk),
-    .rst                   (rst_core_q),
-    .reset_hold            (reset_hold),
-    .gate_en_async         (gate_en_apb),
-    .command_request_async (command_request),
-    .command_invalidate    (command_invalidate),
-    .command_clear_stale   (command_clear_stale),
-    .command_ack           (command_ack),
-    .init_busy             (init_busy),
-    .tag_busy              (tag_busy),
-    .miss_outstanding      (miss_outstanding),
-    .line_valid            (line_valid),
-    .fill_drop             (fill_drop),
-    .invalidate            (invalidate),
-    .tag_ticked            (tag_ticked),
-    .quad_waiting          (head_valid),
-    .inflight_none         (inflight_none),
-    .collector_busy        (collector_busy),
-    .fill_busy             (fill_busy),
-    .fill_lookup_busy      (fill_lookup_busy),
-    .fill_idle             (fill_idle),
-    .output_busy           (output_busy),
-    .line_port_valid       (line_req_valid),
-    .quad_block_next       (quad_block_next),
-    .fill_block_next       (fill_block_next),
-    .fill_lookup_hold      (fill_lookup_hold),
-    .branch_enable         (branch_enable),
-    .status_init_busy      (status_init_busy),
-    .status_inv_busy       (status_inv_busy),
-    .status_stale_fill     (status_stale_fill),
-    .status_idle           (status_idle)
+    .clk                     (clk),
+    .rst                     (rst_core_q),
+    .reset_hold              (reset_hold),
+    .gate_en_async           (gate_en_apb),
+    .command_request_async   (command_request),
+    .command_ack             (command_ack),
+    .init_busy               (init_busy),
+    .tag_busy                (tag_busy),
+    .miss_outstanding        (miss_outstanding),
+    .line_valid              (line_valid),
+    .fill_drop               (fill_drop),
+    .invalidate              (invalidate),
+    .tag_ticked              (tag_ticked),
+    .quad_waiting            (head_valid),
+    .inflight_none           (inflight_none),
+    .collector_busy          (collector_busy),
+    .fill_busy               (fill_busy),
+    .fill_lookup_busy        (fill_lookup_busy),
+    .fill_idle               (fill_idle),
+    .output_busy             (output_busy),
+    .line_port_valid         (line_req_valid),
+    .quad_block_next         (quad_block_next),
+    .fill_block_next         (fill_block_next),
+    .fill_lookup_hold        (fill_lookup_hold),
+    .branch_enable           (branch_enable),
+    .status_init_busy        (status_init_busy),
+    .status_inv_busy         (status_inv_busy),
+    .status_stale_event      (status_stale_event),
+    .status_stale_seen_async (status_stale_seen),
+    .status_idle             (status_idle)
   );
 
   // EVENT COUNTERS
@@ -578,8 +576,6 @@ module tl1_top #(
     .apb_pslverr         (apb_pslverr),
     .gate_en             (gate_en_apb),
     .command_request     (command_request),
-    .command_invalidate  (command_invalidate),
-    .command_clear_stale (command_clear_stale),
     .command_ack_async   (command_ack),
     .read_request        (read_request),
     .read_select         (read_select),
@@ -587,7 +583,8 @@ module tl1_top #(
     .read_data_async     (read_data),
     .init_busy_async     (status_init_busy),
     .inv_busy_async      (status_inv_busy),
-    .stale_fill_async    (status_stale_fill),
+    .stale_event_async   (status_stale_event),
+    .stale_seen          (status_stale_seen),
     .idle_async          (status_idle)
   );
 
