@@ -7,8 +7,8 @@ OWN_CHECKS_DIR := build/own_checks
 CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
-.PHONY: own-checks check-reset-x check-scan check-slvt
-own-checks: check-reset-x check-scan check-slvt
+.PHONY: own-checks check-reset-x check-scan
+own-checks: check-reset-x check-scan
 
 # RESET TO KNOWN OUTPUTS
 # RESET_X_RTL names a copy of the rtl folder to check in its place, such as one under test.
@@ -27,20 +27,13 @@ SCAN_MODELS = model/sram/fakeram_256x64.sv model/sram/fakeram7_64x28.sv
 SCAN_SOURCES = checks/scan_chains.py checks/scan_harness.sv
 SCAN_TIME_LIMIT = 600
 
-# SLVT SHARE
-# Every level that has been placed, at its placed DEF.
-SLVT_LIMIT = 32
-SLVT_LAYOUTS = $(foreach level,$(LEVELS),$(level)=$(call flow_results,$(level))/3_place.def)
-
-check-slvt:
-	python3 checks/slvt_share.py --limit $(SLVT_LIMIT) $(SLVT_LAYOUTS)
-
 # OWN CHECKS ON LAYOUTS
 # These need routed levels, or placed ones for an estimate, so CI leaves them out.
 .PHONY: own-checks-layout own-checks-layout-base own-checks-layout-eco check-flat-timing check-hierarchy-skew \
-	check-channels check-utilization check-idle-power check-scan-addr-tag check-scan-hierarchy check-eco-budgets
-own-checks-layout: check-flat-timing check-hierarchy-skew check-channels check-utilization check-idle-power \
-	check-scan-addr-tag check-scan-hierarchy
+	check-channels check-utilization check-slvt check-idle-power check-scan-addr-tag check-scan-hierarchy \
+	check-eco-budgets
+own-checks-layout: check-flat-timing check-hierarchy-skew check-channels check-utilization check-slvt \
+	check-idle-power check-scan-addr-tag check-scan-hierarchy
 
 # REVISION OF THE TOP
 # REVISION=eco checks the ECO revision of the top, with its own constraints and layout, into a
@@ -153,6 +146,19 @@ check-utilization:
 	mkdir -p $(UTILIZATION_DIR)
 	python3 checks/utilization.py $(addprefix --lef ,$(FLOW_CELL_LEFS) $(FLOW_LEF_DIR)/fakeram_256x64.lef \
 	    $(FLOW_LEF_DIR)/fakeram7_64x28.lef) $(UTILIZATION_LAYOUTS) | tee $(UTILIZATION_DIR)/utilization.log
+
+# SLVT SHARE
+# The final layout of every level, the revision's top among them, and the hierarchy with its
+# four quadrants.
+SLVT_LIMIT = 32
+SLVT_DIR = $(LAYOUT_CHECKS_DIR)/slvt
+SLVT_LAYOUTS = tl1_quadrant*4=$(call flow_final,tl1_quadrant)/tl1_quadrant.def \
+	tl1_addr_tag=$(call flow_final,tl1_addr_tag)/tl1_addr_tag.def \
+	tl1_top=$(call flow_final,$(if $(filter eco,$(REVISION)),tl1_top_eco,tl1_top))/tl1_top.def
+
+check-slvt:
+	mkdir -p $(SLVT_DIR)
+	python3 checks/slvt_share.py --limit $(SLVT_LIMIT) $(foreach layout,$(SLVT_LAYOUTS),'$(layout)') | tee $(SLVT_DIR)/slvt.log
 
 # IDLE POWER
 # The workload run on the final netlists, with the activity of its full-load and idle windows,

@@ -29,15 +29,18 @@ def component_masters(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limit", type=float, default=32.0, help="highest SLVT share in percent")
-    parser.add_argument("layouts", nargs="+", metavar="LEVEL=DEF")
+    parser.add_argument("layouts", nargs="+", metavar="LEVEL[*COPIES]=DEF")
     args = parser.parse_args()
 
-    measured = 0
+    # The hierarchy counts each level once for every instance of it.
     failed = False
+    total = collections.Counter()
     for layout in args.layouts:
-        level, _, path = layout.partition("=")
+        name, _, path = layout.partition("=")
+        level, _, copies = name.partition("*")
         if not Path(path).is_file():
-            print(f"{level}: not placed ({path})")
+            print(f"{level}: FAULT {path} is missing")
+            failed = True
             continue
         try:
             masters = component_masters(path)
@@ -59,16 +62,20 @@ def main():
             failed = True
             continue
 
-        measured += 1
+        for vt in VT_NAMES:
+            total[vt] += int(copies or 1) * counts[vt]
         share = 100.0 * counts["SL"] / cells
         verdict = "pass" if share <= args.limit else "FAULT"
         flavours = ", ".join(f"{VT_NAMES[vt]} {counts[vt]}" for vt in VT_NAMES)
         print(f"{level}: {cells} standard cells ({flavours}), SLVT share {share:.1f}%, limit {args.limit:g}%: {verdict}")
         failed |= share > args.limit
 
-    if measured == 0 and not failed:
-        print("no placed level to measure")
-        return 1
+    if not failed:
+        cells = sum(total.values())
+        share = 100.0 * total["SL"] / cells
+        verdict = "pass" if share <= args.limit else "FAULT"
+        print(f"hierarchy: {cells} standard cells, SLVT share {share:.1f}%, limit {args.limit:g}%: {verdict}")
+        failed |= share > args.limit
     return 1 if failed else 0
 
 

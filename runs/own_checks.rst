@@ -1,11 +1,11 @@
 Own checks
 ==========
 
-We keep three checks of our own beside sign-off, for properties that it does not measure: the
-top's control outputs are known after reset, every scan chain of the placed quadrant shifts,
-and the share of SLVT cells stays within its budget. Each is a make target in
-``checks/checks.mk``, runs in seconds and exits non-zero on a fault or when its input is
-missing. ``make -k own-checks`` runs all three. The simulator and its options are named in
+We keep two checks of our own in CI beside sign-off, for properties that it does not measure:
+the top's control outputs are known after reset, and every scan chain of the placed quadrant
+shifts. Each is a make target in ``checks/checks.mk``, runs in seconds and exits non-zero on a
+fault or when its input is missing. ``make -k own-checks`` runs both. The SLVT share is
+measured on the routed layouts, with the checks on layouts below. The simulator and its options are named in
 ``tools/checks_tools.mk`` (see the Tools note).
 
 .. list-table::
@@ -25,13 +25,8 @@ missing. ``make -k own-checks`` runs all three. The simulator and its options ar
      - pass
      - chains of 2,347 and 2,348 flops, 4,695 of 4,695 flops on a chain, 551 of 551 clock
        gates with ``SE`` on ``scan_en``
-   * - SLVT share
-     - ``make check-slvt``
-     - pass
-     - ``tl1_quadrant`` 0.0% of 16,214 cells, other levels not placed
 
-The three took 4.4 s together. The figures are from the placed quadrant with 16,214 standard
-cells and 4,695 flops.
+The figures are from the placed quadrant with 16,214 standard cells and 4,695 flops.
 
 Reset to known outputs
 ----------------------
@@ -160,11 +155,43 @@ Both exit with 2 from make.
 SLVT share
 ----------
 
-``checks/slvt_share.py`` reads the ``COMPONENTS`` section of each level's placed DEF and counts
+``checks/slvt_share.py`` reads the ``COMPONENTS`` section of each level's final DEF and counts
 the standard cells by the Vt suffix of their master (``_R``, ``_L``, ``_SL``). Tap, fill and
 decap cells are left out, since they carry no function and come in one flavour. Macros and
-partitions are not standard cells. A level fails when its SLVT share is over the limit of 32%
-(``SLVT_LIMIT``), and the check fails when a DEF cannot be read or no level has been placed.
+partitions are not standard cells. ``make check-slvt`` measures the quadrant, the address/tag
+partition and the top of the revision that ``REVISION`` names, and the hierarchy with four
+quadrants. A level or the hierarchy fails when its SLVT share is over the limit of 32%
+(``SLVT_LIMIT``), and the check fails when a DEF is missing or cannot be read. It runs with the
+other checks on layouts, in ``make signoff`` and ``make release`` for both revisions.
+
+Earlier the check read the placed DEFs, passed over a level that had none, and ran
+in CI, which places the quadrant alone. It measured the quadrant's 0.0% every time and could not
+fail, and no target measured the routed layouts, where the address/tag partition and the ECO
+revision use SLVT. On the layouts of commit 41041ed:
+
+.. code-block:: text
+
+   $ make check-slvt
+   tl1_quadrant: 16773 standard cells (RVT 14445, LVT 2328, SLVT 0), SLVT share 0.0%, limit 32%: pass
+   tl1_addr_tag: 28405 standard cells (RVT 14459, LVT 7523, SLVT 6423), SLVT share 22.6%, limit 32%: pass
+   tl1_top: 26836 standard cells (RVT 24682, LVT 2154, SLVT 0), SLVT share 0.0%, limit 32%: pass
+   hierarchy: 122333 standard cells, SLVT share 5.3%, limit 32%: pass
+   $ make check-slvt REVISION=eco
+   ...
+   tl1_top: 26776 standard cells (RVT 24020, LVT 2133, SLVT 623), SLVT share 2.3%, limit 32%: pass
+   hierarchy: 122273 standard cells, SLVT share 5.8%, limit 32%: pass
+
+It fails with a layout missing, as it did before the address/tag partition and the top were
+routed, and with the limit set below the address/tag partition's share:
+
+.. code-block:: text
+
+   tl1_addr_tag: FAULT /work/main/build/tl1_addr_tag/final/tl1_addr_tag.def is missing
+   tl1_top: FAULT /work/main/build/tl1_top/final/tl1_top.def is missing
+   $ make check-slvt SLVT_LIMIT=20
+   tl1_addr_tag: 28405 standard cells (RVT 14459, LVT 7523, SLVT 6423), SLVT share 22.6%, limit 20%: FAULT
+
+The earlier figures below are from the placed layouts of the first floorplans.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +222,7 @@ partitions are not standard cells. A level fails when its SLVT share is over the
      - 0.0%
 
 The trial placements of the address/tag partition and the top were measured in a scratch
-folder with ``SLVT_LAYOUTS="LEVEL=DEF ..."``. No level uses SLVT, since the flow reads RVT and
-LVT alone.
+folder with ``SLVT_LAYOUTS="LEVEL=DEF ..."``. At that time no level used SLVT.
 
 Two copies of the quadrant's placed DEF show it failing. In the first, every RVT logic cell
 was renamed to its SLVT twin. The second lost eleven component lines:
@@ -214,7 +240,7 @@ counted without complaint. The reader now refuses a component whose master is no
 Checks on layouts
 -----------------
 
-Seven more checks read the layouts, so CI, which runs before any level is routed, leaves them
+Eight more checks read the layouts, so CI, which runs before any level is routed, leaves them
 out. ``make -j2 own-checks-layout`` runs them all on the base revision of the top. Each leaves its
 log in ``build/own_checks/CHECK``, and exits non-zero on a fault or when an input is missing or
 cannot be read. The ECO revision is checked as well (see Both revisions of the top below).
@@ -247,6 +273,12 @@ cannot be read. The ECO revision is checked as well (see Both revisions of the t
      - target ±3 points
      - pass
      - ``tl1_quadrant`` 54.0%, ``tl1_addr_tag`` 54.4% as routed
+   * - SLVT share
+     - ``make check-slvt``
+     - 32%
+     - pass
+     - on the layouts of commit 41041ed: ``tl1_addr_tag`` 22.6%, ECO revision of the top 2.3%,
+       other levels 0.0%, hierarchy 5.3% (base) and 5.8% (ECO revision)
    * - idle power
      - ``make check-idle-power``
      - 15%
