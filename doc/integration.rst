@@ -10,10 +10,10 @@ The ports and their behaviour are specified in *Trnava-TL1 interface*, and the d
 Revisions
 ---------
 
-The macro comes in two revisions, and both are signed off by one release run of commit b4d40ae,
-which built every level and both revisions from a fresh clone (run record *Release 1.0.1*).
-The views below come from that run. The base revision is the one to integrate. The
-ECO revision follows the multiprocessor's floorplan revision and is used only once the
+The macro comes in two revisions, and both are signed off by one release run of commit dc421d8,
+release 1.1, which built every level and both revisions from a fresh clone (run record *Release
+1.1*). The views below come from that run. The base revision is the one to integrate. The ECO
+revision follows the multiprocessor's floorplan revision and is used only once the
 multiprocessor owner approves that revision.
 
 The ECO revision changes three things:
@@ -284,7 +284,11 @@ The macro keeps at most 16 line requests outstanding, all with different slots, 
 side needs room for 16. Fills may come back in any order, from the cycle after their request
 was taken. No fill may be returned for a request made before a core reset: it is dropped and
 counted in ``STALE_FILLS``, but its slot may already be pending again. The chip's software
-should treat ``STATUS.STALE_FILL`` as a fault of the memory side.
+should treat ``STATUS.STALE_FILL`` as a fault of the memory side. In release 1.1 the bit can
+miss a stale fill taken up to about 14 ``clk`` cycles after a write that clears it, or later
+when the write waits behind an invalidate, although ``STALE_FILLS`` counts it. Main holds the
+bit in the APB domain and loses none, but is not yet released, so software on release 1.1
+should also compare ``STALE_FILLS`` with its last reading.
 
 Scan
 ----

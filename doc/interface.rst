@@ -51,6 +51,8 @@ Reset rules:
 - Tag initialization clears 64 sets in every tag bank and takes 64 cycles. ``quad_in_ready``
   rises no later than 80 ``clk`` cycles after ``rst_n`` rises. The first quad may be offered in
   the first cycle in which ``quad_in_ready`` is high.
+- An ``INVALIDATE`` written while the core is in reset is dropped. One that the core receives
+  during the tag initialization runs after it, and ``quad_in_ready`` rises when that clear ends.
 - A core reset alone clears the event counters, ``STATUS.STALE_FILL`` and the state of every
   pending APB counter read, and leaves the APB registers (``CTRL``) as they are. An APB read of
   a counter that is waiting for the core when ``rst_n`` falls ends with ``apb_pslverr`` high,
@@ -58,7 +60,9 @@ Reset rules:
   without an error, within four ``pclk`` periods, with the count from before the reset. APB
   counter reads issued while the core is in reset end with ``apb_pslverr`` high.
 - An APB reset alone returns ``CTRL`` to its reset value and leaves quads, fills and counters
-  in the core running. With ``CTRL.GATE_EN`` back at 0 the clocks simply stay on.
+  in the core running. With ``CTRL.GATE_EN`` back at 0 the clocks simply stay on. An APB reset
+  drops a command that has not reached the core, so software writes ``CTRL.INVALIDATE`` again
+  after an APB reset that may have cut one.
 - From the third rising edge of ``pclk`` after ``presetn`` falls and while it is low,
   ``apb_pready`` is low. The first APB transfer may start in the third ``pclk`` cycle after
   ``presetn`` rises.
@@ -102,8 +106,7 @@ every ``quad_in_*`` signal stable.
      - returned unchanged with the quad's texels
 
 ``quad_in_ready`` is low during reset and tag initialization, when the four-entry quad-in
-queue is full, when 32 quads have been accepted and not yet gathered (which only long output
-stalls reach), and from the cycle in which the core receives an invalidate command until the
+queue is full, and from the cycle in which the core receives an invalidate command until the
 clear that follows it ends.
 
 Taps
@@ -172,10 +175,10 @@ Texels out
      - 12
      - the quad's ``quad_in_tag``
 
-Quads leave in the order in which they were accepted, one transfer per quad. While
-``texel_out_valid`` is high and ``texel_out_ready`` is low, ``texel_out_data`` and
-``texel_out_tag`` hold. A 64-bit texel fills its 64 bits. A 32-bit texel stands in bits 31:0
-of its slot, and bits 63:32 are zero.
+Quads leave in the order in which they were accepted, one transfer per quad. ``texel_out_valid``
+stays high until the quad is taken. While ``texel_out_valid`` is high and ``texel_out_ready`` is
+low, ``texel_out_data`` and ``texel_out_tag`` hold. A 64-bit texel fills its 64 bits. A 32-bit
+texel stands in bits 31:0 of its slot, and bits 63:32 are zero.
 
 Every texel equals the memory image at its address as it was returned by the fill that
 brought its line into the cache. The cache is not coherent with the memory side: software
@@ -203,9 +206,14 @@ quad's busiest data bank, and L the number of lines in its busiest tag bank.
 The lines of a quad are looked up over C cycles. In each cycle every tag bank looks up at most
 one line, taking its lines in the order of the lowest-numbered pixel that reads each of them.
 Within a cycle the tag banks are taken in order 0 to 3, and a line is held to the next cycle
-when one of its words is in a data bank that a line looked up earlier in the cycle reads. Each
-cycle after the first adds one to ``TAG_CONFLICT_CYCLES`` if a tag bank has two or more of the
-quad's lines left at its start, and one to ``BANK_CONFLICT_CYCLES`` otherwise.
+when one of its words is in a data bank that a line looked up earlier in the cycle reads.
+
+In each cycle in which a quad is being looked up, ``TAG_CONFLICT_CYCLES`` adds one if a tag
+bank has two or more of the quad's lines left at the start of the cycle. Otherwise
+``BANK_CONFLICT_CYCLES`` adds one if a line that its tag bank could look up in that cycle is
+held for a data bank. Cycles in which a tag bank stalls, for a tag write, a free way or a
+miss-table entry, count the same way, so the two add up to C - 1 only for a quad whose lookup
+does not stall.
 
 C is at least the larger of L and W, and equals L when the quad has no data-bank conflict. It
 can exceed W. Three lines in separate tag banks, of which each two share a data bank that the
@@ -286,6 +294,7 @@ While ``line_req_valid`` is high and ``line_req_ready`` is low, the address and 
 request is issued once for each line that is allocated after a miss. At most 16 requests are
 outstanding, four in each tag bank, and the slots of outstanding requests are all different.
 Lookups of a line whose request is outstanding wait for its fill and issue no new request.
+Requests leave in no fixed order.
 
 Fill
 ----
@@ -310,7 +319,9 @@ Fill
      - the line, byte j in bits ``8j+7:8j``
 
 Fills may come back in any order, and may be offered in the cycle after their request was
-taken. ``fill_ready`` is low during reset and tag initialization, and while an earlier fill is
+taken. A fill is taken at a rising edge of ``clk`` where ``fill_valid`` and ``fill_ready`` are
+both high. An offered fill may change or be withdrawn while ``fill_ready`` is low.
+``fill_ready`` is low during reset and tag initialization, and while an earlier fill is
 still being written, which is at least four cycles for each fill.
 
 A fill whose slot has no outstanding request (a stale fill) is taken and dropped. It is
@@ -357,6 +368,7 @@ APB
 
 APB3 slave in the ``pclk`` domain. Addresses are byte addresses, registers are 32 bits and
 word aligned. ``apb_paddr[1:0]`` is ignored, and so are write data bits that no field below names.
+Bits that no field names read 0.
 
 .. list-table::
    :header-rows: 1
@@ -405,9 +417,10 @@ error. ``apb_prdata`` is zero outside a read's last cycle.
    * - 0x004
      - ``STATUS``
      - RO, bit 2 W1C
-     - 0
-     - bit 0 ``INIT_BUSY``: tag initialization running. Bit 1 ``INV_BUSY``: invalidate requested
-       and not finished. Bit 2 ``STALE_FILL``: a stale fill was dropped (write 1 to clear).
+     - 0x8 when idle after reset and tag initialization
+     - bit 0 ``INIT_BUSY``: a tag clear is running, after a core reset or for an invalidate.
+       Bit 1 ``INV_BUSY``: invalidate requested and not finished. Bit 2 ``STALE_FILL``: a stale
+       fill was dropped (write 1 to clear).
        Bit 3 ``IDLE``: no quad, fill or line request in flight. Bit 4 ``CORE_RESET``: the core
        is in reset.
    * - 0x008
@@ -449,35 +462,46 @@ error. ``apb_prdata`` is zero outside a read's last cycle.
      - ``TAG_CONFLICT_CYCLES``
      - RO
      - 0
-     - cycles in which a lookup waited for another line of its quad in the same tag bank
+     - see Conflict costs
    * - 0x02C
      - ``BANK_CONFLICT_CYCLES``
      - RO
      - 0
-     - extra dispatch cycles caused by data-bank conflicts
+     - see Conflict costs
    * - 0x030
      - ``OUTPUT_STALL_CYCLES``
      - RO
      - 0
      - cycles with ``texel_out_valid`` high and ``texel_out_ready`` low
 
-Counters are 32 bits and wrap. The status bits other than ``STALE_FILL`` are synchronized
-copies of core state and can lag it by up to four ``pclk`` cycles.
+Counters are 32 bits and wrap. During a core reset ``INIT_BUSY`` and ``CORE_RESET`` read 1.
+``INV_BUSY`` reads 1 from the write of ``CTRL.INVALIDATE`` on. ``INIT_BUSY``, ``IDLE``,
+``CORE_RESET`` and the fall of ``INV_BUSY`` are synchronized copies of core state and can lag
+it by up to four ``pclk`` cycles.
+
+``STALE_FILL`` is held in the APB domain, and the core reports each stale fill to it. The bit
+is set no later than five ``pclk`` cycles after a stale fill is taken, and no later than ten if
+another stale fill was taken in the five ``pclk`` cycles before. A stale fill taken during an
+invalidate's tag clear is looked up after the clear, and these times count from its end. A
+write of 1 clears the stale fills reported before it, so a stale fill taken after the write has
+ended always sets the bit, and one taken just before the write can set it again after it. A
+core reset clears the bit, and an APB reset alone leaves it as it is.
 
 Invalidate
 ~~~~~~~~~~
 
 Writing ``CTRL.INVALIDATE`` sets ``STATUS.INV_BUSY``. From the cycle in which the core receives
-the command, ``quad_in_ready`` stays low. When no other command is crossing to the core, the core
-receives it no later than 14 ``clk`` cycles after the rising ``pclk`` edge that ends the access
-phase of the write, so ``quad_in_ready`` is low from the 14th rising ``clk`` edge after that
-``pclk`` edge on. The bound is one ``pclk`` cycle in which the command is launched, and four
-``clk`` edges for the two synchronizer flops, a first sample that can resolve one edge late and
-the ready register. Quads already accepted finish normally with the old contents. The core then
-waits until no quad is in flight and no line request is outstanding (fills are still taken),
-clears every tag bank in 64 cycles, and raises ``quad_in_ready`` again. ``STATUS.INV_BUSY``
-falls after that. A command written while one is running is merged into it. A core reset ends
-the invalidate.
+the command, ``quad_in_ready`` stays low. When no other command is crossing to the core, the
+core receives it no later than 14 ``clk`` cycles after the rising ``pclk`` edge that ends the
+access phase of the write, so ``quad_in_ready`` is low from the 14th rising ``clk`` edge after
+that ``pclk`` edge on. A quad can still be accepted at that edge, and none after it. The bound
+is one ``pclk`` cycle in which the command is launched, and four ``clk`` edges for the two
+synchronizer flops, a first sample that can resolve one edge late and the ready register. Quads
+already accepted finish normally with the old contents. The core then waits until no quad is in
+flight and no line request is outstanding (fills are still taken), clears every tag bank in 64
+cycles, and raises ``quad_in_ready`` again. ``STATUS.INV_BUSY`` falls after that. A command that
+reaches the core before the clear of a running invalidate ends is merged into it. A later one
+starts another invalidate. A core reset ends the invalidate.
 
 Scan
 ----

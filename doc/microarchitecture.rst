@@ -14,7 +14,7 @@ Conventions
 - ``rst`` is a synchronous, active-high reset driven from a top register. Each partition
   registers it once more before use.
 - "out reg" means that the port is driven straight from a flip-flop. Every partition input is
-  taken into a flip-flop before any logic, except the two marked "logic" below: the quad
+  taken into a flip-flop before any logic, except those marked "logic" below: the quad
   inputs of ``tl1_addr_tag`` (stage 1 logic, 350 ps outside), ``advance`` and
   ``advance_last`` of ``tl1_quadrant`` (output register enable and clear flags, 350 ps
   outside), and ``req_valid``, ``req_slot`` and ``req_seq`` of ``tl1_quadrant`` (the compare

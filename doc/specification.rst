@@ -637,8 +637,10 @@ Budgets between levels
 ----------------------
 
 Every partition port is registered inside the partition, except the address/tag partition's
-quad inputs, which feed stage 1, and the quadrants' ``advance`` and ``advance_last``, which
-enable the gather output registers. Setup uncertainty is 30 ps and hold uncertainty 8 ps in
+quad inputs, which feed stage 1, the quadrants' ``advance`` and ``advance_last``, which
+enable the gather output registers, and the quadrants' ``req_valid``, ``req_slot`` and
+``req_seq``, which the compare with the held fill word and the clear flags use in the cycle
+they arrive. Setup uncertainty is 30 ps and hold uncertainty 8 ps in
 every mode.
 
 .. list-table::
@@ -656,6 +658,9 @@ every mode.
    * - ``tl1_quadrant`` ``advance``, ``advance_last``
      - 350
      - 620
+   * - ``tl1_quadrant`` ``req_valid``, ``req_slot``, ``req_seq``
+     - 350
+     - 620
    * - top quad in (ECO)
      - 400 (500)
      - 570 (470)
@@ -670,7 +675,10 @@ every mode.
      - 5,470
 
 A path between two registered partition ports leaves 330 ps for the top's wire when both ends
-use their whole inside budget. These sums are checked by flat timing of the whole hierarchy.
+use their whole inside budget. A path from the address/tag partition's request registers into
+a quadrant's ``req_*`` inputs leaves 1,000 - 30 - 320 - 620 = 30 ps, so flat timing of the
+hierarchy closes these paths rather than the budgets. Every sum is checked by flat timing of
+the whole hierarchy.
 The top's ports assume a ``BUFx4`` driver and a 10 fF load. Every level is timed with 5% of
 on-chip variation on cells and wires. The SRAMs have a typical timing view only, so their
 delays are derated by 10% each way, and figures that rest on them are estimates.

@@ -300,8 +300,10 @@ Where the interface specification leaves a number open, the bench takes the read
 - The core receives an invalidate at the start of the stretch of at least 40 cycles in which
   ``quad_in_ready`` stays low. No quad is accepted inside that stretch, so the image changes
   there.
-- ``STATUS.STALE_FILL`` is read five ``pclk`` cycles after the stale fill is taken, since the
-  bit has to cross from the core.
+- ``STATUS.STALE_FILL`` is read after 20 quiet ``clk`` cycles and five ``pclk`` cycles more,
+  which covers the five ``pclk`` cycles that the interface gives a stale fill with no other
+  just before it. The bench reads the bit after two close stale fills only when the first has
+  set it.
 - Two fills are taken at least four edges apart, which is the weaker reading of "at least four
   cycles for each fill".
 - In TL1-MISS-d the quads Q0 to Q8 take all eight credits of data bank 0 and one more, so B
