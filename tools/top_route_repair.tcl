@@ -9,3 +9,16 @@
 source $::env(TOP_REPAIR_TCL)
 repair_routed_timing -setup_margin 12 -hold_margin 15 -all_gains -hold_args $::hold_repair_args \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# The base is laid out against the ECO revision's 550 ps on texel_out_ready, and the repair
+# above can stop on those paths with a miss that sign-off of the base sees left behind them (on
+# the layout of commit 41041ed, -18.9 ps from the collector's advance register into quadrant 0,
+# with rounds undone at -46.8 ps on the return stage's clock gates). A second repair holds the
+# input to sign-off's 450 ps, after the constraints are read again as the partitions' routed
+# repair reads them.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_SOURCE)
+set_propagated_clock [all_clocks]
+set_input_delay {*}[at_mean_arrival clk] -max 450 [get_ports texel_out_ready]
+repair_routed_timing -setup_margin 12 -hold_margin 15 -all_gains -hold_args $::hold_repair_args \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
