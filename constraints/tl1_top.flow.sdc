@@ -34,3 +34,10 @@ set_multicycle_path -hold 1 -from $fill_word
 # Layout of the base therefore takes the revision's budget on this input, and sign-off of the base
 # still holds it to 450 ps.
 set_input_delay {*}$core -max 550 [get_ports texel_out_ready]
+
+# QUAD IN
+# Flat timing of the hierarchy counts port budgets from the mean clock arrival over the registers of every
+# level, which the partitions' registers put about 18 ps after the top's own mean. The quad-in head registers
+# are clocked ahead of the mean for hold, so quad_in_valid into them is the closest path of flat timing, and
+# layout takes 20 ps more outside than sign-off.
+set_input_delay {*}$core -max 420 $quad_in
