@@ -175,9 +175,12 @@ proc tree_ancestors { net } {
 # upstream of its own. A candidate must keep the slew at the gate's clock pin under 60 ps at the
 # slow corner. The fill gate's parent net, 130 um away, clocked its registers 23 ps earlier with
 # 78 ps of slew at the gate, and the routed repair then put 760 more hold buffers on the fill
-# inputs than with the gate left where the tree put it.
+# inputs than with the gate left where the tree put it. A candidate must also keep the registers
+# within 40 ps of the mean, since sign-off holds port registers to 50 ps: a quad-in entry's gate
+# hung 43.4 ps ahead here was 51.7 ps ahead at sign-off, after routing.
 set reach [expr { round(60.0 * $dbu) }]
 set slew_limit 60.0
+set spread_limit 40.0
 dict for {gate_name clock_iterms} $registers_of_gate {
   set gate [$block findInst $gate_name]
   set clock_pin [$gate findITerm CLK]
@@ -209,7 +212,8 @@ dict for {gate_name clock_iterms} $registers_of_gate {
     estimate_parasitics -placement
     set mean [mean_arrival_of $clock_iterms]
     set slew [get_property $gate_clock slew_max]
-    if { $mean != "" && $slew <= $slew_limit && abs($mean - $target) < $best_miss } {
+    if { $mean != "" && $slew <= $slew_limit && abs($mean - $clock_mean) <= $spread_limit
+         && abs($mean - $target) < $best_miss } {
       set best $net
       set best_mean $mean
       set best_miss [expr { abs($mean - $target) }]
