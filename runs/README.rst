@@ -669,9 +669,82 @@ detailed router's. Area is the die.
      - not read
      - 0
      - 108,279
+   * - :doc:`stale_fill`
+     - 41041ed
+     - ``tl1_quadrant``, rebuilt unchanged on the new RTL commit
+     - +48.6 / +7.1, SIGNOFF PASS (29 checks)
+     - 0
+     - 0
+     - 0
+     - 17,069
+   * - :doc:`stale_fill`
+     - 41041ed
+     - ``tl1_addr_tag``, rebuilt unchanged
+     - +24.9 / +9.7, SIGNOFF PASS (29 checks)
+     - 0
+     - 1,162
+     - 0
+     - 10,147
+   * - :doc:`stale_fill`
+     - 41041ed
+     - ``tl1_top`` with ``STATUS.STALE_FILL`` in the APB domain; 26,836 cells
+     - -46.8 (flow, ``texel_out_ready`` at 550 ps); sign-off slack check failed at -18.9 / +9.6
+     - not read
+     - not read
+     - 0
+     - 108,279
+   * - :doc:`stale_fill`
+     - 7d4e09d
+     - ``tl1_top``, second routed repair at 450 ps on ``texel_out_ready``; 26,836 cells
+     - +15.3 / +9.6, SIGNOFF PASS (30 checks); flat timing -3.0 / +7.6, failed
+     - 0
+     - not read
+     - 0
+     - 108,279
+   * - :doc:`stale_fill`
+     - 7d4e09d
+     - ``tl1_top`` ECO revision on that base
+     - +14.1 / +7.3, SIGNOFF PASS (30 checks); flat timing not run
+     - 0
+     - not read
+     - 0
+     - 108,279
+   * - :doc:`stale_fill`
+     - ef246a3
+     - ``tl1_top``, 420 ps on quad in for layout
+     - +25.5 / +10.7, clocks check failed (port skew 51.7 ps at SS); flat timing +25.9 / +4.0
+     - 0
+     - 3
+     - 0
+     - 108,279
+   * - :doc:`stale_fill`
+     - ef246a3
+     - ``tl1_top`` ECO revision on that base
+     - +18.8 / +7.4, clocks check failed (the same registers); flat timing +25.8 / +2.4
+     - 0
+     - not read
+     - 0
+     - 108,279
+   * - :doc:`stale_fill`
+     - 4f3cbca
+     - ``tl1_top``, port register gates kept within 40 ps of the mean; 27,400 cells, 3,094 hold
+       buffers
+     - +23.0 / +12.5, SIGNOFF PASS (30 checks); flat timing +23.0 / +7.2
+     - 0
+     - 3
+     - 0
+     - 108,279
+   * - :doc:`stale_fill`
+     - 4f3cbca
+     - ``tl1_top`` ECO revision on that base, 221 cells added and 148 moved
+     - +13.5 / +10.6, SIGNOFF PASS (30 checks); flat timing +4.0 / +6.4
+     - 0
+     - not read
+     - 0
+     - 108,279
+
 Pictures: ``tl1_quadrant_place.png`` and ``tl1_addr_tag_place.png`` (the placed partitions, pictures
-committed with d8a42b4), ``tl1_top_place.png`` (the placed top of commit 3acb763, the same layout as
-release 1.1) and ``tl1_top_eco.png`` (the routed ECO revision of release 1.1, commit dc421d8), with
+committed with d8a42b4), ``tl1_top_place.png`` (the placed top of main, commit 4f3cbca) and ``tl1_top_eco.png`` (the routed ECO revision of release 1.1, commit dc421d8), with
 the placer's estimate of routing demand at the top in ``top_timing_congestion.png`` (802c090), and
 the global router's demand in the quadrant in ``quadrant_cts_congestion.png`` (an uncommitted trial
 of the clock tree record), and the address/tag partition's global-route overflow before and after

@@ -108,8 +108,10 @@ mutated netlist of the level or, for the last row, on a copy of the RTL outside 
 Survivors
 ---------
 
-None of the survivors below is proved equal to the design. The reasons are our reading of the
-RTL and of the runs, not a proof.
+The whole sign-off runs of commits 41041ed (partitions) and 4f3cbca (top and ECO revision) drew
+the same survivors at every level, with the top's ``read_idle`` mutant numbered 108, since the
+change of ``tl1_apb`` at commit 41041ed moved the drawing's count. None of the survivors below is
+proved equal to the design. The reasons are our reading of the RTL and of the runs, not a proof.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +136,7 @@ RTL and of the runs, not a proof.
    * - quadrant, 10
      - the arrival compare with the held fill word stuck at 0
      - the same: it needs a request for a slot whose fill word is held
-   * - top, 109
+   * - top, 108 (109 until commit 41041ed)
      - ``read_idle`` stuck at 1 in the wait of a counter read
      - with ``clk`` at 1 ns and ``pclk`` at 10 ns, the previous read's acknowledge is low again
        by the second cycle of any counter read, so the wait that the back-to-back reads reach
