@@ -846,9 +846,11 @@ this figure matters at chip level.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ca70e2c. From then on an RTL change needs a reason from a
+The RTL was frozen at commit ca70e2c. From then on an RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and is recorded under ``runs/`` with that
-reason. The partition outlines were set at freeze (section Outlines at RTL freeze), and
+reason. The freeze moved to commit 41041ed, which holds ``STATUS.STALE_FILL`` in the APB domain
+(run record *STALE_FILL in the APB domain, and the SLVT share on the layouts*). Only the top's
+RTL changed, so the partitions and every outline stay as they were. The partition outlines were set at freeze (section Outlines at RTL freeze), and
 coverage and the drawn mutants run in the CI test from then on.
 
 ECO revision

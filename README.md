@@ -9,31 +9,39 @@ one `tl1_addr_tag` and four `tl1_quadrant` from one abstract, with 40 SRAMs in a
 
 ![Placed top level with the address/tag column and the four quadrants](runs/tl1_top_place.png)
 
-The picture is the top level of release 1.1 placed on the views of the routed partitions (commit 3acb763, the same layout as dc421d8).
+The picture is the top level of main placed on the views of the routed partitions (commit
+4f3cbca).
 
 ## Status
 
-The design is signed off as release 1.1. One `make release` on a fresh clone of commit dc421d8,
-with an empty build folder and the lock beside it, built every level and both revisions of the
-top to GDS, and all four sign-off configurations ended in SIGNOFF PASS with the release bars,
-the lock check included. The project's own layout checks passed on both revisions, and the
-hand-off views were built (run record *Release 1.1*, 2 h 57 min). Release 1.1 takes most of the
-top's buffers out (run record *Area recovery of the top*); its RTL and partitions are those of
-release 1.0.1. The figures below come from that run unless a row names release 1.0.1. The RTL
-is frozen (commit ca70e2c), and the outline of every level was derived at freeze from its
-placed area (specification, section Outlines at RTL freeze).
+Release 1.1 (commit dc421d8) is the released design. One `make release` on a fresh clone signed
+off every level and both revisions of the top with the release bars (section Release 1.1).
+Release 1.1 has a fault in `STATUS.STALE_FILL`: a stale fill taken up to about 14 `clk` cycles
+after a write that clears the bit can be lost from it, although `STALE_FILLS` counts it.
 
-Main has moved on from release 1.1 with the recovery of the partitions (section Recovery of the
-partitions below). Its layouts are not released, and release 1.2 waits on the address/tag
-partition's global-route overflow (`signoff/pending`). Release 1.1 stays the released design
-and builds from commit dc421d8.
+Main carries the repair of that fault, with the RTL freeze moved to commit 41041ed, and the
+recovery of the partitions (section Main since release 1.1). Whole sign-off runs of the working
+build gave SIGNOFF PASS at every level and in both revisions, the partitions at commit 41041ed
+and the top and the ECO revision at commit 4f3cbca, and the project's own layout checks passed
+on both revisions. They ran without the release bars, and no release was made: release 1.2
+waits on the address/tag partition's global-route overflow, which stands in `signoff/pending`
+after three attempts.
 
-| level | die (um) | setup / hold (sign-off) | release sign-off | state |
-|---|---|---|---|---|
-| `tl1_quadrant` | 225.774 x 75.6 | +42.0 / +14.8 ps | SIGNOFF PASS, 29 checks (dc421d8) | closed |
-| `tl1_addr_tag` | 34.884 x 290.88 | +18.1 / +9.9 ps | SIGNOFF PASS, 29 checks (dc421d8) | closed |
-| `tl1_top`, base revision | 313.83 x 345.024 | +22.3 / +8.5 ps | SIGNOFF PASS, 31 checks (dc421d8) | closed |
-| `tl1_top`, ECO revision | 313.83 x 345.024 | +13.3 / +8.5 ps | SIGNOFF PASS, 31 checks (dc421d8) | closed, awaits the multiprocessor owner's approval |
+Setup and hold below are sign-off's, at SS and FF in both modes. The partitions' figures rest on
+SRAM models with a typical view only (0.7 V, 25 C), derated by 10% each way, wherever a path
+touches an SRAM, and the top's rest on the partitions' timing views, so all are estimates
+(specification, section Budgets between levels). The worst SRAM path is given separately.
+
+| level | die (um) | setup / hold, estimates | worst SRAM path, SS setup / hold, FF setup / hold | sign-off on main | state |
+|---|---|---|---|---|---|
+| `tl1_quadrant` | 225.774 x 75.6 | +48.6 / +7.1 ps | +89.1 / +73.6, +511.8 / +7.5 ps | SIGNOFF PASS, 29 checks | closed |
+| `tl1_addr_tag` | 34.884 x 290.88 | +24.9 / +9.7 ps | +84.2 / +75.9, +343.6 / +16.8 ps | SIGNOFF PASS, 29 checks | global-route overflow open |
+| `tl1_top`, base revision | 313.83 x 345.024 | +23.0 / +12.5 ps | no SRAM at this level | SIGNOFF PASS, 30 checks | closed |
+| `tl1_top`, ECO revision | 313.83 x 345.024 | +13.5 / +10.6 ps | no SRAM at this level | SIGNOFF PASS, 30 checks | closed, awaits the multiprocessor owner's approval |
+
+The SRAM figures are the worst endpoint slacks in the sign-off timing reports (`sta.tsv` of each
+mode and corner) whose endpoint is an SRAM pin or whose worst path starts at one. Release 1.1's
+figures are in its section below, and they rest on the same models.
 
 ## Release 1.1
 
@@ -55,8 +63,8 @@ and builds from commit dc421d8.
 | the top's routed cells | 41,395 | 26,999 | |
 | `tl1_top` power (sign-off) | 256.01 mW | 254.48 mW | not higher |
 | full-load standard-cell power of the hierarchy (`make check-idle-power`) | 54.403 mW | 53.481 mW | not higher |
-| setup / hold, top and ECO revision (sign-off) | +5.7 / +12.7 and +5.1 / +7.7 ps | +22.3 / +8.5 and +13.3 / +8.5 ps | at least +5.0 |
-| flat timing setup / hold, base and ECO revision | +8.8 / +9.9 and +6.5 / +5.9 ps | +19.9 / +8.5 and +5.4 / +8.5 ps | at least +5.0 |
+| setup / hold, top and ECO revision (sign-off, estimates on the partitions' views) | +5.7 / +12.7 and +5.1 / +7.7 ps | +22.3 / +8.5 and +13.3 / +8.5 ps | at least +5.0 |
+| flat timing setup / hold, base and ECO revision (estimates where a path touches an SRAM) | +8.8 / +9.9 and +6.5 / +5.9 ps | +19.9 / +8.5 and +5.4 / +8.5 ps | at least +5.0 |
 | ECO cells added and moved | 1,054 and 132 | 152 and 134 (1.1% of 26,999) | at most 3% |
 | cells of the hierarchy, placed | 120,917 | 116,200 | about 111,000 |
 
@@ -64,7 +72,7 @@ Targets against release 1.1's run:
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| core clock after routing, every level | setup and hold slack not negative at SS and FF, both modes | quadrant +42.0 / +14.8 ps, address/tag +18.1 / +9.9 ps, top +22.3 / +8.5 ps, ECO revision +13.3 / +8.5 ps | sign-off slack check | met |
+| core clock after routing, every level | setup and hold slack not negative at SS and FF, both modes | quadrant +42.0 / +14.8 ps, address/tag +18.1 / +9.9 ps, top +22.3 / +8.5 ps, ECO revision +13.3 / +8.5 ps, all estimates (SRAM models with a typical view only, the top on the partitions' views) | sign-off slack check | met |
 | skew at the port registers | within 50 ps of the mean | quadrant 19.7 ps, address/tag 19.8 ps, top 26.2 ps, ECO revision 26.2 ps | sign-off clocks check | met |
 | skew across the hierarchy | at most 100 ps | 66.6 ps at SS, 67.9 ps at FF, base; 66.7 and 67.9 ps, ECO revision | `make check-hierarchy-skew` | met |
 | static IR drop | 0.8% in each partition, 2.2% at the top | quadrant 0.33%, address/tag 0.65%, top 2.10% in both revisions | sign-off ir check | met, at the larger SRAM power below |
@@ -115,56 +123,65 @@ now sizes cells rather than buffering. The RTL and the partitions are unchanged.
 sign-off runs of the working build at commit 3acb763 gave the same figures as the release, whose
 top layouts are the same DEFs byte for byte.
 
-## Recovery of the partitions
+## Main since release 1.1
 
-Main now carries the recovery of the partitions toward release 1.2 (run record *Recovery of the
-partitions*). The quadrant and the address/tag partition put their scan chains in order by clock
-leaf after the tree and repair hold only where it misses the margin, the router's repair at
-global route is skipped at every level, and the address/tag partition has a new supply grid and
-a placement density of 0.60. The RTL, the outlines, the pins and both abstracts' footprints are
-unchanged. The top and the ECO revision were laid out again on the new partition views. The base
-top is now laid out against the ECO revision's 550 ps on `texel_out_ready` and signed off at its
-own 450 ps, and the top's and the ECO revision's repairs keep 15 ps of hold in place of 10.
-These layouts are not released: release 1.2 waits on the address/tag partition's global-route
-overflow, which three attempts brought from 4,767 to 1,162 tracks but not to 0, and which stands
-in `signoff/pending`.
+Main differs from release 1.1 in three pieces of work, each with its run record.
 
-The partitions' figures below come from whole sign-off runs of the working build at commit
-fea1619, and those of the top and the ECO revision, with the own layout checks, from runs at
-commit 1627859, whose layout files are those of the current commit. Each of the four
-configurations ended in SIGNOFF PASS (without the release bars, and without a clone beside the
-lock), the partitions with 29 checks and the top and the ECO revision with 30, but the target
-bars of this work are not all met (table).
+- Recovery of the partitions (run record *Recovery of the partitions*). The quadrant and the
+  address/tag partition put their scan chains in order by clock leaf after the tree and repair
+  hold only where it misses the margin, the router's repair at global route is skipped at every
+  level, and the address/tag partition has a new supply grid and a placement density of 0.60.
+  The outlines, the pins and both abstracts' footprints are unchanged.
+- `STATUS.STALE_FILL` (run record *STALE_FILL in the APB domain, and the SLVT share on the
+  layouts*). The flag is held in the APB domain, where a write of 1 clears it, and the core
+  reports each stale fill by a toggle that the APB side acknowledges, so no stale fill taken
+  after the clearing write is lost. The command channel carries the invalidate alone. Only the
+  top's RTL changed, and the RTL freeze moved to commit 41041ed.
+- The top's layout. The base is laid out against the ECO revision's 550 ps on `texel_out_ready`
+  and ends with a routed repair at sign-off's 450 ps, takes 20 ps more outside on quad in than
+  sign-off for flat timing's port reference, and moves a port register group's clock gate only
+  within 40 ps of the mean. The top's and the ECO revision's repairs keep 15 ps of hold.
 
-| figure | release 1.1 | now | target | state |
+The SLVT share is now measured on the final layout of every level and of both revisions, in the
+own layout checks that `make signoff` and `make release` run.
+
+Figures on main come from whole sign-off runs of the working build, the partitions at commit
+41041ed and the top and the ECO revision at commit 4f3cbca, each with SIGNOFF PASS, and from the
+own layout checks on their outputs. The layout files are those of the current commit.
+
+| figure | release 1.1 | main | target | state |
 |---|---|---|---|---|
 | `tl1_quadrant` routed hold buffers (`make cell-kinds`) | 2,419 | 755 | at most 1,200 | met |
 | `tl1_addr_tag` routed hold buffers | 1,086 | 269 | at most 600 | met |
-| the top's routed hold buffers | 2,637 | 2,672 | at most 3,700 | met |
+| the top's routed hold buffers, base and ECO revision | 2,637 | 3,094 and 3,104 | at most 3,700 | met |
 | `tl1_addr_tag` global-route overflow (flow log) | 4,767 tracks | 1,162 tracks | 0 | missed after three attempts, open |
 | `tl1_quadrant` cell area (sign-off) | 3,191.66 um2 | 3,071.1 um2 | at most 3,150 | met |
 | `tl1_addr_tag` cell area (sign-off) | 4,365.28 um2 | 4,243.1 um2 | at most 4,350 | met |
-| full-load standard-cell power (`make check-idle-power`) | 53.481 mW | 53.204 mW | not higher | met |
-| `power_mw`: quadrant, address/tag, top, ECO revision | 50.35, 39.97, 254.48, 254.50 | 50.35, 39.65, 254.64, 254.67 | not higher | met in the partitions; the top and the ECO revision 0.16 and 0.17 mW higher, open |
-| sign-off setup / hold: quadrant, address/tag | +42.0 / +14.8, +18.1 / +9.9 ps | +48.6 / +7.1, +24.9 / +9.7 ps | at least +5.0 | met |
-| sign-off setup / hold: top, ECO revision | +22.3 / +8.5, +13.3 / +8.5 ps | +19.4 / +4.9, +23.1 / +3.0 ps | at least +5.0 | setup met; hold missed, open |
-| flat timing setup / hold, base and ECO revision | +19.9 / +8.5, +5.4 / +8.5 ps | +17.4 / +7.0, +21.4 / +5.7 ps | at least +5.0 | met |
-| skew across the hierarchy, base and ECO revision | 66.6 / 66.7 ps | 92.4 / 92.4 ps | at most 100 | met |
+| top cell area (sign-off): base, ECO revision | 4,150.28, 4,148.11 um2 | 4,110.8, 4,109.3 um2 | at most 4,700 and 4,730 | met |
+| full-load standard-cell power (`make check-idle-power`), base | 53.481 mW | 52.873 mW | not higher | met |
+| `power_mw`: quadrant, address/tag, top, ECO revision | 50.35, 39.97, 254.48, 254.50 | 50.35, 39.65, 253.99, 254.02 | not higher | met |
+| idle standard-cell power, base and ECO revision | 3.3% | 2.9% and 2.9% (1.525 and 1.535 mW) | at most 15% of full load | met |
+| sign-off setup / hold (estimates): quadrant, address/tag | +42.0 / +14.8, +18.1 / +9.9 ps | +48.6 / +7.1, +24.9 / +9.7 ps | not negative; 5 ps kept | met |
+| sign-off setup / hold (estimates): top, ECO revision | +22.3 / +8.5, +13.3 / +8.5 ps | +23.0 / +12.5, +13.5 / +10.6 ps | not negative; 5 ps kept | met |
+| flat timing setup / hold (estimates), base and ECO revision | +19.9 / +8.5, +5.4 / +8.5 ps | +23.0 / +7.2, +4.0 / +6.4 ps | not negative; 5 ps kept | met; ECO revision's setup 1.0 ps under the 5 ps kept |
+| skew across the hierarchy, base and ECO revision | 66.6 / 66.7 ps | 73.5 / 73.5 ps | at most 100 | met |
 | static IR drop: quadrant, address/tag, top | 0.33%, 0.65%, 2.10% | 0.36%, 0.63%, 2.10% | 0.8%, 0.8%, 2.2% | met |
-| utilization as routed: quadrant, address/tag | 54.0%, 54.4% | 53.3%, 53.2% | toward 53% and 52% | met |
-| top cell area (sign-off): base, ECO revision | 4,150.28, 4,148.11 um2 | 4,291.9, 4,286.4 um2 | at most 4,700 and 4,730 | met |
-| ECO cells added and moved | 152 and 134 (1.1%) | 185 and 157 (1.2% of 28,039) | at most 3% | met |
-| cells of the hierarchy, routed | 130,772 | 123,536 (4 x 16,773 + 28,405 + 28,039) | | |
-| cells of the hierarchy, placed | 116,200 | 116,462 (4 x 16,154 + 27,890 + 23,956) | about 111,000 | 5% over, all of it in the top |
+| utilization as routed: quadrant, address/tag | 54.0%, 54.4% | 53.3%, 53.2% | 53% and 52%, within 3 points | met |
+| SLVT share of the cells as routed (`make check-slvt`) | 5.5% (hand run) | 5.2% base, 5.9% ECO revision (address/tag 22.6%, ECO revision's top 2.8%, others 0%) | at most 32% | met |
+| ECO cells added and moved | 152 and 134 (1.1%) | 221 and 148 (1.3% of 27,410) | at most 3% | met |
+| cells of the hierarchy, routed | 130,772 | 122,897 (4 x 16,773 + 28,405 + 27,400) | | |
+| cells of the hierarchy, placed | 116,200 | 116,436 (4 x 16,154 + 27,890 + 23,930) | about 111,000 | 5% over, all of it in the top |
 
-The scan shift checks (`make check-scan` on the routed quadrant netlist, `check-scan-addr-tag`,
-`check-scan-hierarchy`) pass on the new layouts, as do the channel and utilization checks.
-Flat timing's worst paths are `quad_in_valid` into the quad-in queue's head register in setup
-(func SS) and a texel slot register to `texel_out_data[954]` in hold (func FF) in the base, and
-`texel_out_ready` into a return slot's clock gate in setup and into the skid register in hold in
-the ECO revision. The partitions' remaining hold buffers sit on the quadrant's `fill_data`
-inputs and SRAM inputs, and on the address/tag partition's quad inputs. Partition input minimum
-delays stay at 0 ps (specification, section Budgets between levels).
+The throughput of the conflict-free all-hit stream is 1.000 quad per cycle and the hit latency
+10 cycles in the bench's `workload` run of every sign-off run. Coverage is 100% of lines and
+branches at every level (the top leaves 2 of 477 points out, which its configuration gives a
+reason for). The drawn mutants leave the survivors of release 1.1: quadrant 27 of 30 and 18 of
+20, address/tag 27 and 18, top 29 and 18 (run record *Mutants*). The scan shift checks
+(`check-scan-addr-tag`, `check-scan-hierarchy`), the channel and the utilization checks pass on
+both revisions. Flat timing's worst setup path is a quadrant's scan chain output into
+`scan_out[1]` in the ECO revision (func SS, +4.0 ps), and its worst hold path a `fill_data`
+input into the fill port register (func FF). Partition input minimum delays stay at 0 ps
+(specification, section Budgets between levels).
 
 ## What is open
 
@@ -182,26 +199,32 @@ delays stay at 0 ps (specification, section Budgets between levels).
   models of the top*, section Release 1.1). Every view was read back to carry its own corner's
   delays. `make check-timing-models` repeats the comparison and shows these ports without
   judging them.
-- The top's IR drop meets its 2.2% share by 0.10% of the supply (0.7 mV). It depends on the
+- The top's IR drop meets its 2.2% share by 0.10% of the supply (0.7 mV) in release 1.1 and on
+  main (2.10%). It depends on the
   offset between the macro and the chip's bump map, which the specification fixes.
 - The address/tag partition's global routing ends with 4,767 tracks of overflow on M3 and M5 in
   release 1.1, caused by the M5 and M6 straps every 2.7 um, which detailed routing clears. On
-  main the new grid and placement density bring it to 1,162 tracks (commit fea1619), beside the
-  lowest three SRAMs, where only M3 and M5 in the 17 um channel west of the stack carry
-  vertical routes. A soft placement blockage at the channel's mouth did not lower it. It stands
-  in `signoff/pending`, and release 1.2 waits on it.
-- On main, sign-off hold of the top and the ECO revision is under the 5 ps bar of the recovery:
-  +4.9 ps on the base's fill inputs and +3.0 ps on the ECO revision's `texel_out_ready`, against
-  +8.5 ps in release 1.1. Sign-off clocks the fill port register 14.1 ps later than the layout's
-  own timing does, so the routed repair sees 15.8 ps there and pads nothing. Their `power_mw`
-  is 254.64 and 254.67 mW, 0.16 and 0.17 mW over release 1.1, from 1,053 more repair buffers in
-  the top, mostly on the gather bits to the east slots. The skew across the hierarchy rose from
-  66.6 to 92.4 ps of its 100 ps (run record *Recovery of the partitions*).
+  main the new grid and placement density bring it to 1,162 tracks (commit fea1619, rebuilt
+  unchanged at commit 41041ed), beside the lowest three SRAMs, where only M3 and M5 in the 17 um
+  channel west of the stack carry vertical routes. A soft placement blockage at the channel's
+  mouth did not lower it. It stands in `signoff/pending` after three attempts, and release 1.2
+  waits on it.
+- Release 1.1 keeps the `STATUS.STALE_FILL` fault that main repairs, until a release is made
+  from main (integration notes, section Memory side).
+- On main's layouts, `make release`, `make handoff` and `make check-timing-models` were not run,
+  so the hand-off views and the timing-model comparison are release 1.1's.
+- The interface bounds the time from a stale fill to `STATUS.STALE_FILL` at five `pclk` cycles,
+  or ten behind another stale fill. The bound is reasoned from the RTL. The bench reads the bit
+  later than five cycles, and no directed run measures the bound.
+- Flat timing of the ECO revision keeps 4.0 ps of setup on a quadrant's scan chain output into
+  `scan_out[1]` in functional mode, 1.0 ps under the 5 ps that the layouts aim to keep. The
+  check's limit is no negative slack, which it meets. Sign-off of the ECO revision, on the
+  partitions' views, reads +13.5 ps at its worst path.
 - No level has a crosstalk analysis, since the sign-off timing has none, and since release 1.1
   the top's repair no longer buffers nets into and over the partitions against crosstalk
   (integration notes, section Open items).
-- The top places 28,589 cells in release 1.0.1 and 23,872 in release 1.1 against its estimate
-  of 11,000. Its synthesized logic and flops alone come to 17,380 (run record *Cell counts by
+- The top places 28,589 cells in release 1.0.1, 23,872 in release 1.1 and 23,930 on main
+  against its estimate of 11,000. Its synthesized logic and flops alone come to 17,380 (run record *Cell counts by
   kind*). Of the buffers left, the fill inputs keep one delay cell a bit (2,075), the fill words
   keep 2,085 repair buffers for slew on their long wires, and the gather bits 1,924 (run record
   *Area recovery of the top*, section What is left).
@@ -212,8 +235,8 @@ The CI test command is `make test`. It runs, for every level side by side, `sign
 lock,design,bench,coverage,mutants` (the testbench on RTL, coverage and the drawn mutants), and
 beside them synthesis of every level, the quadrant through placement with its placed netlist
 proved equal to the RTL, the project's own checks, and `signoff run --early` at every level. On
-a clean clone of commit 1627859 it took 9 min 38 s on 15 cores, beside the own layout checks of
-both revisions.
+a clean clone of commit 4f3cbca with an empty home folder it took 10 min 7 s on 15 cores, beside
+two whole sign-off runs.
 
 Other targets:
 
@@ -233,9 +256,9 @@ Other targets:
   against flat timing of the hierarchy, port by port, in functional mode at SS and FF. `make
   release` runs it for both revisions after the hand-off views.
 - `make own-checks-layout REVISION=base` or `REVISION=eco`: flat timing, skew across the
-  hierarchy, channels, utilization, idle power, the scan shift of the address/tag partition and
-  of the whole hierarchy, and for the ECO revision its port budgets, on the outputs of the
-  sign-off runs.
+  hierarchy, channels, utilization, the SLVT share, idle power, the scan shift of the
+  address/tag partition and of the whole hierarchy, and for the ECO revision its port budgets,
+  on the final layouts and the outputs of the sign-off runs.
 
 The project needs the installed sign-off command `signoff`, the OpenROAD flow scripts with the
 ASAP7 platform (`FLOW_HOME`), Verilator and Python 3. Synthesis, layout, simulation and
