@@ -85,11 +85,11 @@ Targets against release 1.1's run:
 | review fixes taken out | the bench fails on each | 10 of 10 faults caught (R1, R2, R4, R5, S1, S4, S5); S2 and S3 not reachable by the bench | sign-off faults check of the top | met, S2 and S3 on the model runs |
 | request queue depth | 4 to 12, one quad per cycle | 8 | run record Queue depth | chosen |
 | cells as placed | about 111,000 | 116,200 placed (4 x 16,154 + 27,712 + 23,872), 130,772 routed (4 x 18,533 + 29,641 + 26,999); release 1.0.1 placed 120,917 | `make cell-kinds` on the placed and final DEFs | 5% over at placement, all of it in the top, which places 23,872 cells against 11,000; its synthesized cells alone are 17,380 (run records *Cell counts by kind*, *Area recovery of the top*) |
-| SLVT share | at most 32% of cells | 5.5% of all cells as routed (address/tag 24.2%, ECO revision of the top 2.4%, other levels 0%) | `checks/slvt_share.py` on the final DEFs | met |
+| SLVT share | at most 32% of cells | 5.5% of all cells as routed (address/tag 24.2%, ECO revision of the top 2.4%, other levels 0%) | `checks/slvt_share.py` on the final DEFs, by hand (no make target measured the routed layouts then) | met |
 | utilization | quadrant 53%, address/tag 52% | routed 54.0% and 54.4% | `make check-utilization` on the final DEFs | met |
 | plain top channels | at most 12 um | 8.316 um (column to quadrant 0) | `make check-channels` | met |
 | idle standard-cell power | at most 15% of full load | 3.3% in both revisions (base 1.744 mW idle against 53.481 mW) | `make check-idle-power` | met |
-| flat timing of the hierarchy | setup and hold at SS and FF, both modes | base setup +19.9 ps (func SS), hold +8.5 ps (func FF); ECO setup +5.4 ps (func SS), hold +8.5 ps (func FF); TNS 0 in all views | `make check-flat-timing` | met |
+| flat timing of the hierarchy | setup and hold at SS and FF, both modes | estimates where a path touches an SRAM: base setup +19.9 ps (func SS), hold +8.5 ps (func FF); ECO setup +5.4 ps (func SS), hold +8.5 ps (func FF); TNS 0 in all views | `make check-flat-timing` | met |
 | scan shift through every chain | every chain shifts | all 14 chains of the hierarchy, 29,558 flops, on the sign-off netlists of both revisions; quadrant and address/tag chains alone too | `make check-scan`, `check-scan-addr-tag`, `check-scan-hierarchy` | met |
 | miss handling model check | both models pass | pass, 2.6 million states | `make model` | met |
 | constraints against the locked limits | `signoff run --early` passes | passes at every level | `make early` in `make test` | met |
