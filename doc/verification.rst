@@ -267,6 +267,12 @@ simulator. On a machine shared with other jobs the runs took 13.6 s of simulatio
 the bench check, ``misses`` the longest at 5.1 s, against 9.1 s and 3.4 s at commit f5bd3f3 on a
 quieter one. The ``workload`` run reaches 1.000 quads per cycle.
 
+With the case of stale fills after the clearing write in ``apb``, all twelve runs pass at commit
+41041ed in the project's simulator (4.6 s together) and in the bench check of every level's
+whole sign-off run (partitions at 41041ed, top and ECO revision at 4f3cbca). The case fails on
+the RTL before that commit (run record *STALE_FILL in the APB domain, and the SLVT share on the
+layouts*).
+
 The conflict cases of ``layout``, and the figures that failed before the interface
 specification was corrected, are in the run record *Conflict throughput*. Coverage and the
 drawn mutants at each level are in the run records *Coverage* and *Mutants*.
