@@ -168,6 +168,21 @@ ECO revision at commit 4f3cbca, each with ``--record``:
 
 The own layout checks passed on both revisions. The worst setup path of the ECO revision's flat
 timing is a quadrant's scan chain output into ``scan_out[1]`` in functional mode, 1.0 ps under
-the 5 ps that the layouts aim to keep, and was left as it is. ``make release``, ``make handoff``
-and ``make check-timing-models`` were not run on these layouts.
+the 5 ps that the layouts aim to keep, and was left as it is.
+
+``make handoff`` built the views of both revisions from these runs, each manifest ending in
+SIGNOFF PASS. ``make check-timing-models`` then failed in both revisions on one port, in setup
+at func SS:
+
+.. code-block:: text
+
+   scan inputs             15     131.2     117.3     2.3  scan_in[8]  (1 untimed in both)
+   FAULT func_SS: the model reads setup at scan_in[8] 2.3 ps kinder than flat timing (237.6 against 235.3 ps)
+   timing models against flat timing, tolerance 1.6 ps, func_SS func_FF: FAIL
+
+The ECO revision reads 242.0 against 239.7 ps. ``scan_in[8]`` runs into the address/tag
+partition's chain, and the partitions' own models keep nominal delay arcs, which is why hold at
+these inputs is shown and not judged. On release 1.1 setup there stayed inside the tolerance.
+The check was not changed, and the miss stays open. ``make release`` was not run, since release
+1.2 waits on the address/tag partition's overflow.
 

@@ -211,8 +211,13 @@ input into the fill port register (func FF). Partition input minimum delays stay
   waits on it.
 - Release 1.1 keeps the `STATUS.STALE_FILL` fault that main repairs, until a release is made
   from main (integration notes, section Memory side).
-- On main's layouts, `make release`, `make handoff` and `make check-timing-models` were not run,
-  so the hand-off views and the timing-model comparison are release 1.1's.
+- On main's layouts `make release` was not run. `make handoff` built the views of both revisions
+  from main's sign-off runs, but they are not a release. `make check-timing-models` fails on them
+  in both revisions: the top's model reads setup at `scan_in[8]` 2.3 ps kinder than flat timing
+  (237.6 against 235.3 ps in the base, func SS), where the tolerance is 1.6 ps. That input runs
+  into the address/tag partition's chain, and the partitions' own models keep nominal delay
+  arcs, the cause for which hold at these inputs is shown and not judged. The check stays as it
+  is, and the miss is open.
 - The interface bounds the time from a stale fill to `STATUS.STALE_FILL` at five `pclk` cycles,
   or ten behind another stale fill. The bound is reasoned from the RTL. The bench reads the bit
   later than five cycles, and no directed run measures the bound.
